@@ -1,0 +1,297 @@
+Interface
+=========
+
+The crossbar connects six requesters to a 64 KiB staging buffer of 16 single-port banks of 256 words of 128 bits. Each requester has a request channel and a return channel, both valid/ready. A read burst of up to eight beats is one request transfer. A write is one request transfer for each beat. Every read beat and one completion for each write burst come back on the return channel in request order. Weights for the bank arbiters are set over APB, on a clock of their own.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1.066 GHz (0.938 ns)
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous at the pin
+   * - ``apb_pclk``
+     - in
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - APB reset, active low, asynchronous at the pin
+
+Both resets are synchronized inside the crossbar before they act, so each clock must run while its reset is low. A reset is a low level that spans at least one rising edge of its clock.
+
+Requester ports
+---------------
+
+Each requester has the ports below, where ``P`` is its prefix. Every input is sampled by a flip-flop at the pins, and every output is driven by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - prefix
+     - requester
+   * - 0
+     - ``host_``
+     - host DMA
+   * - 1
+     - ``cpu_``
+     - CPU cluster
+   * - 2
+     - ``nand0_``
+     - NAND channel group 0
+   * - 3
+     - ``nand1_``
+     - NAND channel group 1
+   * - 4
+     - ``ldpc_``
+     - LDPC engine
+   * - 5
+     - ``dram_``
+     - DRAM buffer controller
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``P_req_valid``
+     - in
+     - 1
+     - request transfer valid
+   * - ``P_req_ready``
+     - out
+     - 1
+     - request transfer accepted when both are high at a rising edge of ``clk``
+   * - ``P_req_hdr``
+     - in
+     - 24
+     - header, see below
+   * - ``P_req_data``
+     - in
+     - 128
+     - write data, ignored for a read
+   * - ``P_rsp_valid``
+     - out
+     - 1
+     - return transfer valid
+   * - ``P_rsp_ready``
+     - in
+     - 1
+     - return transfer taken when both are high at a rising edge of ``clk``
+   * - ``P_rsp_data``
+     - out
+     - 128
+     - read data, undefined for a completion
+   * - ``P_rsp_tag``
+     - out
+     - 8
+     - tag of the request transfer
+   * - ``P_rsp_write``
+     - out
+     - 1
+     - 1 for a write completion, 0 for a read beat
+   * - ``P_rsp_last``
+     - out
+     - 1
+     - last beat of a read burst, and 1 on every completion
+
+Handshake
+~~~~~~~~~
+
+A transfer happens at a rising edge of ``clk`` at which valid and ready are both high. A source must not wait for ready before it raises valid, and once it has raised valid it holds valid and the payload unchanged until the transfer. The crossbar keeps to the same rule on the return channel. ``P_req_ready`` may fall without a transfer, for example while the port's reorder buffer or tag queue is full.
+
+Request header
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 23:16
+     - ``tag``
+     - returned with every response to this transfer
+   * - 15:4
+     - ``addr``
+     - beat address, 4096 beats of 16 bytes
+   * - 3:1
+     - ``len``
+     - read: number of beats less one; write: beats of the burst still to follow
+   * - 0
+     - ``write``
+     - 1 for a write beat, 0 for a read burst
+
+A read burst is one transfer. It reads ``len + 1`` beats at ``addr``, ``addr + 1`` and so on, modulo 4096, so a burst that starts near 4095 wraps to 0.
+
+A write burst of ``n`` beats is ``n`` transfers, one a beat. Each carries its own header, whose ``addr`` is that beat's address and whose ``len`` counts down from ``n - 1`` to 0. The crossbar writes each beat as it comes and keeps no framing state. A write transfer with ``len = 0`` gets one completion. A write transfer with any other ``len`` gets no response of its own.
+
+Responses
+~~~~~~~~~
+
+A port returns, in the order in which it accepted its request transfers:
+
+- for each read transfer, ``len + 1`` beats with the transfer's tag, ``P_rsp_write`` low, and ``P_rsp_last`` high on the last beat only;
+- for each write transfer with ``len = 0``, one completion with that transfer's tag and ``P_rsp_write`` and ``P_rsp_last`` high.
+
+A completion is returned only after every earlier write beat of the same port has been written to its bank. A port accepts up to 32 request transfers and up to 128 beats that have not yet left its return channel (a write beat with ``len`` other than 0 leaves when it has been written). Beyond that ``P_req_ready`` is low. ``P_rsp_ready`` stalls only its own port.
+
+Address map
+~~~~~~~~~~~
+
+A beat address selects bank ``addr[3:0]`` and row ``addr[11:4]``. Consecutive beats therefore fall in consecutive banks, and a burst of eight beats touches eight banks.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+A read accepted at the rising edge that ends cycle 0, with no other traffic at its banks and the return channel ready, has its first beat on the pins in cycle 8: ``P_rsp_valid`` is high at the rising edge that ends cycle 8, a latency of 8 cycles. The specification's bound is 11. A port accepts one transfer a cycle, and, with addresses spread uniformly over the banks, every port can move one beat a cycle at the same time as the others, reads or writes, which is 17.06 GB/s a port.
+
+Same address, same bank
+-----------------------
+
+The outcome where requests meet on one resource is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - one port, a write then a read of the same address
+     - the read returns the written data
+   * - one port, a read then a write of the same address
+     - the read returns the data from before the write
+   * - one port, two writes of the same address
+     - the later write's data remains
+   * - two ports, one writes and the other reads the same address, neither having received a response that orders them
+     - free: the read returns either the old or the new 128-bit word, never a mixture
+   * - two ports write the same address, neither having received a completion for it first
+     - free: one of the two words remains
+   * - a read accepted by any port after another port has received the completion of a write to that address, with no other write between
+     - the read returns the written data
+   * - several ports wait at one bank
+     - the bank's arbiter decides the order, as set out under Arbitration
+   * - one port's beats to one bank
+     - served in the order in which the port accepted them
+
+Arbitration
+-----------
+
+Each bank grants one beat a cycle, read or write. Its arbiter keeps for every port a deficit ``d`` of 0 to 15 and uses the port's weight ``w`` of 1 to 15 from the weight registers. In each cycle in which at least one port has a beat waiting at the bank:
+
+1. If some waiting port has ``d > 0``, the first of them in round-robin order is granted and its ``d`` falls by 1.
+2. Otherwise every port's ``d`` is set to its ``w``, the first waiting port in round-robin order is granted, and its ``d`` becomes ``w - 1``.
+
+Round-robin order starts at the port after the one last granted at that bank. A port that is not waiting keeps its deficit. A port that waits is therefore granted within one round of the weights (at most 90 grants at the bank), and ports that wait all the time share the bank in the ratio of their weights.
+
+A port can hold at most three beats waiting at one bank at a time, and its slot for a bank is free again about seven cycles after the grant. One port therefore takes at most about 3 grants in 7 cycles (0.43) of a bank, whatever its weight. With all six ports waiting at one bank, the grant ratios follow the weights as long as no port's share ``w / sum(w)`` exceeds 0.3.
+
+After a core reset, every deficit is 0 and the round-robin order starts at port 0.
+
+APB registers
+-------------
+
+APB is the AMBA 3 form, with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and ``apb_pslverr``, all on ``apb_pclk``. Every transfer has one wait state: ``apb_pready`` is high in the second cycle of the access phase, with ``apb_prdata`` and ``apb_pslverr``. A master should still wait for ``apb_pready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``WEIGHT_HOST``
+     - 3:0
+     - RW
+     - 1
+     - weight of port 0
+   * - 0x004
+     - ``WEIGHT_CPU``
+     - 3:0
+     - RW
+     - 1
+     - weight of port 1
+   * - 0x008
+     - ``WEIGHT_NAND0``
+     - 3:0
+     - RW
+     - 1
+     - weight of port 2
+   * - 0x00C
+     - ``WEIGHT_NAND1``
+     - 3:0
+     - RW
+     - 1
+     - weight of port 3
+   * - 0x010
+     - ``WEIGHT_LDPC``
+     - 3:0
+     - RW
+     - 1
+     - weight of port 4
+   * - 0x014
+     - ``WEIGHT_DRAM``
+     - 3:0
+     - RW
+     - 1
+     - weight of port 5
+
+Bits 31:4 read as 0 and are ignored on a write. A write whose bits 3:0 are 0 is refused: ``apb_pslverr`` is high and the register keeps its value. An access to any other address reads 0, writes nothing and has ``apb_pslverr`` high.
+
+The core keeps its own copy of the weights, which the arbiters use. The copy is loaded from the registers after each APB write, after each APB reset ends and after each core reset ends. The weights in force equal the registers at most 120 ``clk`` cycles after the APB transfer or the reset that changed them, with both clocks at their specified frequencies. Until then the previous weights, or after a core reset the defaults, are in force.
+
+Resets
+------
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` low resets everything on ``clk``. The APB registers keep their values.
+
+- Within 8 cycles of the first rising edge of ``clk`` that samples ``rst_n`` low, ``P_req_ready`` and ``P_rsp_valid`` are low at every port, and they stay low until the core leaves reset.
+- Every request transfer accepted before then, and every response not yet taken, is dropped. The requester must see the core reset itself. A write burst that it had partly sent is cancelled: its remaining beats are not sent, and the whole burst is sent again after the reset from its first beat. The crossbar cannot tell such a tail from a new burst.
+- Bank contents are kept, except that a word written by a beat accepted in the last 16 cycles before ``P_req_ready`` fell is undefined.
+- ``P_req_ready`` rises at all six ports on the same edge, between 18 and 32 cycles after the first rising edge of ``clk`` that samples ``rst_n`` high. A transfer in the first cycle in which ``P_req_ready`` is high is accepted like any other.
+- The weights in force are the defaults until the core has loaded the APB registers, as stated above.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+``apb_presetn`` low returns every weight register to 1. ``apb_pready`` is low while the APB logic is in reset, which ends within 3 cycles of ``apb_pclk`` after ``apb_presetn`` is sampled high; the first transfer after that is served like any other. Traffic on the requester ports goes on. The core loads the default weights within the bound above.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``scan_en``
+     - in
+     - 1
+     - 0 in functional operation, 1 to shift every scan chain
+   * - ``scan_in``
+     - in
+     - 5
+     - chain inputs, bits 3:0 on ``clk``, bit 4 on ``apb_pclk``
+   * - ``scan_out``
+     - out
+     - 5
+     - chain outputs
+
+``scan_en`` must be 0 in functional operation. Chains are shifted at 100 MHz on both clocks.
