@@ -193,7 +193,7 @@ Each bank grants one beat a cycle, read or write. Its arbiter keeps for every po
 
 Round-robin order starts at the port after the one last granted at that bank. A port that is not waiting keeps its deficit. A port that waits is therefore granted within one round of the weights (at most 90 grants at the bank), and ports that wait all the time share the bank in the ratio of their weights.
 
-A port can hold at most three beats waiting at one bank at a time, and its slot for a bank is free again about seven cycles after the grant. One port therefore takes at most about 3 grants in 7 cycles (0.43) of a bank, whatever its weight. With all six ports waiting at one bank, the grant ratios follow the weights as long as no port's share ``w / sum(w)`` exceeds 0.3.
+A port can hold at most five beats waiting at one bank at a time (two slots of its own at that bank and the three slots that it shares over the four banks of a partition), and a slot is free for the port's next beat seven cycles after its grant. One port therefore takes at most 5 grants in 7 cycles (0.71) of a bank, whatever its weight. With all six ports waiting at one bank, the grant ratios follow the weights as long as no port's share ``w / sum(w)`` exceeds 0.5.
 
 After a core reset, every deficit is 0 and the round-robin order starts at port 0.
 

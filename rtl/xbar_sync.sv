@@ -8,10 +8,12 @@ module xbar_sync #(
   output logic [WIDTH-1:0] q
 );
 
+  (* async_reg = "true" *)
   logic [WIDTH-1:0] stage1;
+  (* async_reg = "true" *)
   logic [WIDTH-1:0] stage2;
 
-  // rst_n is synchronous here; tie it high for a reset synchronizer
+  // rst_n is synchronous and is tied high in a reset synchronizer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1 <= RESET_VALUE;
