@@ -82,13 +82,8 @@ module xbar_station_issue
   logic    [BANKS-1:0][DEDICATED_BITS-1:0] dedicated_next;
   logic    [PARTS-1:0][SHARED_BITS-1:0]    shared;
   logic    [PARTS-1:0][SHARED_BITS-1:0]    shared_next;
-  logic    [BANKS-1:0]                     dedicated_kept;
-  logic    [PARTS-1:0]                     shared_kept;
   logic    [BANK_BITS-1:0]                 beat_bank;
   logic    [PART_BITS-1:0]                 beat_part;
-  logic    [BANK_BITS-1:0]                 bank_next;
-  logic                                    dedicated_returns;
-  logic                                    shared_returns;
   logic                                    use_dedicated;
   logic                                    use_shared;
   logic                                    issue;
@@ -108,10 +103,11 @@ module xbar_station_issue
   assign accept = req_valid & req_ready;
 
   // issue decision
-  // use_dedicated and use_shared are flops that hold the credit check of the beat at the head,
-  // made a cycle ahead, so the issue lanes leave the station two gates after a register
+  // the credit check reads only registers, so no input pin reaches it before its flop
   assign beat_bank = beat_addr[BANK_BITS-1:0];
   assign beat_part = beat_bank[PART_BITS-1:0];
+  assign use_dedicated = dedicated[beat_bank] != '0;
+  assign use_shared = shared[beat_part] != '0;
   assign issue = head_valid & (use_dedicated | use_shared);
   assign consume = issue & (head_left == '0);
 
@@ -214,8 +210,6 @@ module xbar_station_issue
       end
     end
 
-    assign dedicated_kept[b] = dedicated[b] != DEDICATED_BITS'(spend);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         dedicated[b] <= DEDICATED_BITS'(SLOTS_DEDICATED);
@@ -242,31 +236,12 @@ module xbar_station_issue
       end
     end
 
-    assign shared_kept[p] = shared[p] != SHARED_BITS'(spend);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         shared[p] <= SHARED_BITS'(SLOTS_SHARED);
       end else begin
         shared[p] <= shared_next[p];
       end
-    end
-  end
-
-  // credit check for the next cycle's beat
-  // a slot released by this cycle's take always leaves a credit, so the take only meets the
-  // check in a final compare of its bank, late in the cycle
-  assign bank_next = beat_addr_next[BANK_BITS-1:0];
-  assign dedicated_returns = take_valid & ~take_shared & (take_bank == bank_next);
-  assign shared_returns = take_valid & take_shared & (take_bank[PART_BITS-1:0] == bank_next[PART_BITS-1:0]);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      use_dedicated <= SLOTS_DEDICATED > 0;
-      use_shared <= SLOTS_SHARED > 0;
-    end else begin
-      use_dedicated <= dedicated_kept[bank_next] | dedicated_returns;
-      use_shared <= shared_kept[bank_next[PART_BITS-1:0]] | shared_returns;
     end
   end
 
