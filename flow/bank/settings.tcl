@@ -1,0 +1,23 @@
+# floorplan
+set target_utilization 0.48
+set die_height 176.04
+set core_margin 1.08
+set channel_width 10.8
+set macro_halo {1.08 0.54}
+set macro_step 2.16
+set tap_distance 25
+set port_buffer BUFx2_ASAP7_75t_R
+
+# pins on the spine edge, from this height upward
+set pin_start 2.0
+set pin_track_step 2
+set pin_clearance 0.064
+
+# power grid
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# placement
+set place_density 0.62
+set scan_band_height 2.7
