@@ -144,7 +144,9 @@ A port returns, in the order in which it accepted its request transfers:
 - for each read transfer, ``len + 1`` beats with the transfer's tag, ``P_rsp_write`` low, and ``P_rsp_last`` high on the last beat only;
 - for each write transfer with ``len = 0``, one completion with that transfer's tag and ``P_rsp_write`` and ``P_rsp_last`` high.
 
-A completion is returned only after every earlier write beat of the same port has been written to its bank. A port accepts up to 32 request transfers and up to 128 beats that have not yet left its return channel (a write beat with ``len`` other than 0 leaves when it has been written). Beyond that ``P_req_ready`` is low. ``P_rsp_ready`` stalls only its own port.
+A completion is returned only after every earlier write beat of the same port has been written to its bank. ``P_rsp_ready`` stalls only its own port.
+
+A port holds at most 32 request transfers and 128 beats. A read transfer and its beats are held from acceptance until its last beat has left the return channel, and a write transfer with ``len = 0`` until its completion has. A write transfer with any other ``len`` is held until it has been written and every response ahead of it has left the reorder buffer for the port's output queue of three responses. ``P_req_ready`` is high only while one more read burst of eight beats would fit within both limits. With the return channel stalled, a port therefore accepts exactly 32 one-beat reads, or exactly 16 read bursts of eight beats, and at least 32 write transfers.
 
 Address map
 ~~~~~~~~~~~

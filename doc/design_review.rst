@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was checked against the requirements before design work by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock, reset and power plans, and the design's own hazards. Each entry below is a case that broke the plan, with the change that followed and the test or run that covers it. Cases 11 and 12 were found later, when the revised plan was checked the same way. The following cases were worked through by reasoning and showed no fault: one port's reads after its own writes, slot credits that never overrun, a stalled ``P_rsp_ready`` that blocks only its own port, 8-beat bursts that wrap and still touch eight banks, the partition's pins in about 97 um of M4 and M6, about 1,200 spine wires against about 2,550 tracks on M5 and M7, every one-cycle hop estimated within about 660 ps at the slow corner, the IR split and the SLVT cap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - With one landing register for each return lane, freed by a credit registered at both ends, a lane carried a beat every 4 cycles. Four lanes gave a port exactly 1.0 beat a cycle, one added station cut it to 0.8, and any collision at the reorder write lost a cycle for good.
+     - serious
+     - The final return stage takes straight from the partitions' return lane registers and answers in the same cycle, so a lane moves a beat every cycle and the hub needs no landing buffer. Shared slots for each port and partition were added (three since case 12).
+     - ``+test=workload``, ``port_gbps_min`` for reads, writes and a mix on the RTL
+   * - R2
+     - The uncontended read was counted one register short. Recounted, it took 9 cycles, or 10 with an output register in the SRAM wrapper.
+     - serious
+     - The pipeline table names the register loaded at the end of each cycle. The slot is the SRAM's second register and the wrapper has none. The first beat is on the pins in cycle 8, with 3 cycles spare, or 2 with a registered grant.
+     - ``+test=latency`` on the RTL and on the routed netlist
+   * - R3
+     - With the port logic in the hub and ``P_rsp_ready`` taken into a flop at the pins, the output moved only every other cycle, and a stall in the hub could not stop the input skid buffer 300 um away in time.
+     - moderate
+     - The port logic and reorder buffer moved into a station by the pins, where ``P_rsp_ready`` acts on a 3-entry output FIFO. The hub holds only registers that never stall.
+     - ``+test=backpressure``
+   * - R4
+     - A core reset alone in the middle of a write burst. The requester, not reset, sent the remaining beats, which the cleared port took as a new burst. Every later burst was then misframed and a read was never answered.
+     - serious
+     - Every write transfer carries its own header, whose ``len`` counts down to 0 on the last beat, so the port keeps no framing state.
+     - ``+test=core_reset``, with write bursts cut part way and a read in the first cycle after the reset
+   * - R5
+     - A one-cycle core reset reached the hub before the partitions. A return in flight then landed in the cleared hub, raised a credit above the slot count and marked a free reorder entry valid, which later returned stale data and hung the port.
+     - serious
+     - The synchronized core reset is stretched to at least 16 cycles and reaches the stations, the hub and the partitions through pipelines of equal depth.
+     - ``+test=reset_pulse``
+   * - R6
+     - The core's copy of the weights had no reset and loaded only on a toggle. It was unknown at power-up without an APB write, stale after two APB writes during a core reset, and reloaded to the defaults by an APB reset alone.
+     - serious
+     - The copy resets to the defaults and loads the APB registers by handshake after each core reset, each APB write and each APB reset, within a stated number of core cycles.
+     - four-state reset simulation without an APB write, ``+test=core_reset``, ``+test=apb_reset``
+   * - R7
+     - A weight of 0 never refills, so that port hangs. A weight of 15 cannot buy more than about 3 grants in 7 cycles at one bank, because of the slot loop.
+     - moderate
+     - A write of 0 is refused with ``apb_pslverr``. The specification states which shares can be reached.
+     - ``+test=weights``
+   * - R8
+     - The outline had no room for the DRAM channel. Three quarters of a 480 um height held two 175 um partitions and left 10 um for both the column gap and the channel, against about 12 um needed for 294 wires on M4 and M6.
+     - serious
+     - The column gap (6 um) and the DRAM channel (12 um) are fixed first, and the height follows, about 496 um.
+     - floorplan check in CI, and global route of the top without overflow
+   * - R9
+     - The cell estimates did not close. The partition's flops alone were 9,300, which left about 1,000 um\ :sup:`2` for all other cells at 48% in 120 x 175 um. A realistic count was 28,000 to 30,000 cells.
+     - serious
+     - The estimates were corrected (partition about 29,000 cells, spine about 17,000) and the partition widened to about 135 x 176 um. ``BANKS_PER_PART`` stays at 4, since 2 cannot meet the throughput target.
+     - first synthesis cell count of each level, and the partition's utilization in the floorplan check in CI
+   * - R10
+     - ``scan_en``, timed in ``func`` as a 0.330 ns input, had to reach about 10,000 pins up to 740 um from its pin in 580 ps.
+     - moderate
+     - ``scan_en`` is held by case analysis in both modes.
+     - timing of both modes at the slow and fast corners, and the scan shift simulation through every chain
+   * - 11
+     - A write burst cut by a core reset still got a completion. The requester sent the remaining beats after the reset, each with its own header, and the last one was answered although the first beats had been dropped.
+     - serious
+     - Fixed in the specification. A core reset cancels a partly sent write burst. The requester, which must see the reset itself, never sends the remaining beats and sends the whole burst again from its first beat (Interface, section Resets).
+     - ``+test=core_reset``, with bursts cut part way
+   * - 12
+     - The slot counts may be too few for one-beat and mixed-length bursts, which put several beats on one bank far more often than the 8-beat workload that set them.
+     - moderate
+     - Fixed. The sizing model, run with one-beat and mixed-length bursts besides the 8-beat ones, set the counts to 2 dedicated and 3 shared slots, 66 a partition. The first plan's 2 and 1 gave 0.9777 beats a cycle with one-beat bursts, against the target of 0.9966.
+     - sizing model in model/sizing, and ``+test=workload`` with one-beat and mixed-length bursts
