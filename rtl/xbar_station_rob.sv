@@ -74,7 +74,9 @@ module xbar_station_rob
   assign ram_write_enable = take_valid & ~take_write;
   assign ram_write_address = take_rob;
   assign ram_write_data = take_data;
-  assign ram_read_enable = read_start & ~head_write;
+  // read whenever the drain entry holds a beat: the tag queue's head is too deep for the macro's
+  // enable, and a read that nobody uses is harmless
+  assign ram_read_enable = drain_stored;
   assign ram_read_address = drain;
 
   // a retired write beat leaves the port's count a cycle later, off the drain's path
