@@ -57,6 +57,7 @@ export BANK_DIR BANK_SDC
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan-swap bank-global-place bank-scan-stitch bank-detail-place
 .PHONY: bank-place bank-picture bank-early
+.PHONY: bank-clock-tree
 bank-synth: $(BANK_DIR)/1_synth.v
 bank-floorplan: $(BANK_DIR)/2_floorplan.odb
 bank-pdn: $(BANK_DIR)/3_pdn.odb
@@ -66,6 +67,7 @@ bank-scan-stitch: $(BANK_DIR)/6_scan_stitch.odb
 bank-detail-place: $(BANK_DIR)/7_detail_place.odb
 bank-picture: $(BANK_DIR)/7_detail_place.png
 bank-place: bank-detail-place bank-picture
+bank-clock-tree: $(BANK_DIR)/8_clock_tree.odb
 
 # synthesis at the slow corner, RVT first
 BANK_SYNTH_SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(call cell_libs,$(BANK_SYNTH_VTS),SS) $(DONT_USE_CELLS)
@@ -83,7 +85,7 @@ $(BANK_DIR)/1_synth.v: $(BANK_DIR)/1_synth.md5
 	mv $@.tmp $@
 
 # layout stages: flow/bank/STAGE.tcl reads the database of the stage before and writes its own
-BANK_LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SLVT_CELLS)
+BANK_LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SLVT_CELLS)
 BANK_COMMON = flow/bank/settings.tcl flow/bank/open.tcl $(BANK_SDC) tools/tools.mk
 
 define bank_stage
@@ -102,6 +104,7 @@ $(eval $(call bank_stage,4_scan_swap,$(BANK_DIR)/3_pdn.odb,scan_swap))
 $(eval $(call bank_stage,5_global_place,$(BANK_DIR)/4_scan_swap.odb,global_place))
 $(eval $(call bank_stage,6_scan_stitch,$(BANK_DIR)/5_global_place.odb,scan_stitch))
 $(eval $(call bank_stage,7_detail_place,$(BANK_DIR)/6_scan_stitch.odb,detail_place))
+$(eval $(call bank_stage,8_clock_tree,$(BANK_DIR)/7_detail_place.odb,clock_tree))
 
 # the DEF comes with the placed database; the picture is drawn by OpenROAD from it
 $(BANK_DIR)/7_detail_place.def: $(BANK_DIR)/7_detail_place.odb
@@ -115,3 +118,22 @@ bank-early: $(BANK_DIR)/7_detail_place.def
 	signoff run signoff/xbar_bank.toml -j $(THREADS) --early $< --out $(BANK_EARLY_DIR)
 
 -include flow/top/top.mk
+include tests/checks.mk
+
+# continuous integration: the function at both levels, both levels placed and held to the
+# floorplan, the placed partition's netlist proved against the RTL, and early sign-off
+CI_DIR = $(BUILD)/ci
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/xbar
+	signoff run signoff/xbar_bank.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/xbar_bank
+
+ci-flow: bank-place xbar-place check-floorplan check-floorplan-cases
+
+ci-early: ci-flow
+	signoff run signoff/xbar_bank.toml -j $(THREADS) --early $(BANK_DIR)/7_detail_place.def \
+	  --out $(CI_DIR)/xbar_bank.early
+	signoff run signoff/xbar.toml -j $(THREADS) -D bank_views=$(XBAR_BANK_PLACED_VIEWS) \
+	  --early $(XBAR_DIR)/7_detail_place.def --out $(CI_DIR)/xbar.early
