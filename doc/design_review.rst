@@ -14,12 +14,12 @@ The plan was checked against the requirements before design work by working conc
    * - R1
      - With one landing register for each return lane, freed by a credit registered at both ends, a lane carried a beat every 4 cycles. Four lanes gave a port exactly 1.0 beat a cycle, one added station cut it to 0.8, and any collision at the reorder write lost a cycle for good.
      - serious
-     - The final return stage takes straight from the partitions' return lane registers and answers in the same cycle, so a lane moves a beat every cycle and the hub needs no landing buffer. Shared slots for each port and partition were added (three since case 12).
+     - The final return stage takes straight from the partitions' return lane registers and answers in the same cycle, so a lane moves a beat every cycle and the hub needs no landing buffer. Shared slots for each port and partition were added (four since cases 12 and 15).
      - ``+test=workload``, ``port_gbps_min`` for reads, writes and a mix on the RTL
    * - R2
      - The uncontended read was counted one register short. Recounted, it took 9 cycles, or 10 with an output register in the SRAM wrapper.
      - serious
-     - The pipeline table names the register loaded at the end of each cycle. The slot is the SRAM's second register and the wrapper has none. The first beat is on the pins in cycle 8, with 3 cycles spare, or 2 with a registered grant.
+     - The pipeline table names the register loaded at the end of each cycle. The slot is the SRAM's second register and the wrapper has none. The first beat was on the pins in cycle 8, with 3 cycles spare. Since case 15 it is on the pins in cycle 9.
      - ``+test=latency`` on the RTL and on the routed netlist
    * - R3
      - With the port logic in the hub and ``P_rsp_ready`` taken into a flop at the pins, the output moved only every other cycle, and a stall in the hub could not stop the input skid buffer 300 um away in time.
@@ -69,5 +69,20 @@ The plan was checked against the requirements before design work by working conc
    * - 12
      - The slot counts may be too few for one-beat and mixed-length bursts, which put several beats on one bank far more often than the 8-beat workload that set them.
      - moderate
-     - Fixed. The sizing model, run with one-beat and mixed-length bursts besides the 8-beat ones, set the counts to 2 dedicated and 3 shared slots, 66 a partition. The first plan's 2 and 1 gave 0.9777 beats a cycle with one-beat bursts, against the target of 0.9966.
+     - Fixed. The sizing model, run with one-beat and mixed-length bursts besides the 8-beat ones, set the counts to 2 dedicated and 3 shared slots, and 4 shared once the partition's input register (case 15) lengthened the loop, 72 a partition. The first plan's 2 and 1 gave 0.9777 beats a cycle with one-beat bursts, against the target of 0.9966.
      - sizing model in model/sizing, and ``+test=workload`` with one-beat and mixed-length bursts
+   * - 13
+     - The interface let a write beat with ``len`` other than 0 leave the port's count once written. The station frees reorder entries only in order, so with the return channel stalled a port took 7 bursts of eight write beats, where the text promised 32.
+     - moderate
+     - Fixed in the specification. Such a beat counts until every response ahead of it has left the reorder buffer, and the interface gives what a stalled port accepts: exactly 32 one-beat reads, exactly 16 read bursts of eight beats, and at least 32 write transfers.
+     - ``+test=full``
+   * - 14
+     - The station made the credit check of the next beat a cycle ahead from the request pins, so ``nand0_req_hdr`` reached a flop through the skid select and the bank decode. It missed placed timing by 39 ps and broke the rule that every input lands in a flop at the pins.
+     - serious
+     - Fixed in the RTL. The check reads only the head beat's address register and the credit counters.
+     - placed timing of the top at the slow corner (runs, top-01)
+   * - 15
+     - Each slot's 128 data registers sit behind one clock gate whose enable is decoded from the request lane. The placer spreads the registers over the partition, so the gate is clocked about 250 ps before them, and an enable from an input port has the 0.36 ns left inside the partition less 250 ps and the gate's setup time.
+     - serious
+     - Fixed in the RTL. Every request lane now lands in a register at the partition's pins, and the slot is written a cycle later, so the load decode and the gate enables start from a flop. The uncontended read takes 9 cycles (bound 11), and the credit loop 8, for which the shared slots went from 3 to 4 a port. The clock tree stage also copies each gate for every group of at most 16 registers within 50 um, which alone had brought the miss from 119 ps to about 11 ps.
+     - clock tree stage of the partition (runs, bank-01), ``+test=latency``, ``+test=workload``

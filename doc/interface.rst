@@ -156,7 +156,7 @@ A beat address selects bank ``addr[3:0]`` and row ``addr[11:4]``. Consecutive be
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-A read accepted at the rising edge that ends cycle 0, with no other traffic at its banks and the return channel ready, has its first beat on the pins in cycle 8: ``P_rsp_valid`` is high at the rising edge that ends cycle 8, a latency of 8 cycles. The specification's bound is 11. A port accepts one transfer a cycle, and, with addresses spread uniformly over the banks, every port can move one beat a cycle at the same time as the others, reads or writes, which is 17.06 GB/s a port.
+A read accepted at the rising edge that ends cycle 0, with no other traffic at its banks and the return channel ready, has its first beat on the pins in cycle 9: ``P_rsp_valid`` is high at the rising edge that ends cycle 9, a latency of 9 cycles. The specification's bound is 11. A port accepts one transfer a cycle, and, with addresses spread uniformly over the banks, every port can move one beat a cycle at the same time as the others, reads or writes, which is 17.06 GB/s a port.
 
 Same address, same bank
 -----------------------
@@ -195,7 +195,7 @@ Each bank grants one beat a cycle, read or write. Its arbiter keeps for every po
 
 Round-robin order starts at the port after the one last granted at that bank. A port that is not waiting keeps its deficit. A port that waits is therefore granted within one round of the weights (at most 90 grants at the bank), and ports that wait all the time share the bank in the ratio of their weights.
 
-A port can hold at most five beats waiting at one bank at a time (two slots of its own at that bank and the three slots that it shares over the four banks of a partition), and a slot is free for the port's next beat seven cycles after its grant. One port therefore takes at most 5 grants in 7 cycles (0.71) of a bank, whatever its weight. With all six ports waiting at one bank, the grant ratios follow the weights as long as no port's share ``w / sum(w)`` exceeds 0.5.
+A port can hold at most six beats waiting at one bank at a time (two slots of its own at that bank and the four slots that it shares over the four banks of a partition), and a slot is free for the port's next beat eight cycles after its grant. One port therefore takes at most 6 grants in 8 cycles (0.75) of a bank, whatever its weight. With all six ports waiting at one bank, the grant ratios follow the weights as long as no port's share ``w / sum(w)`` exceeds 0.5.
 
 After a core reset, every deficit is 0 and the round-robin order starts at port 0.
 

@@ -26,25 +26,26 @@ cycle  unit            register loaded at the end of the cycle
 =====  ==============  =============================================================================================
 0      station         input skid buffer
 1      station to hub  burst split, credit check and reorder allocation in the station, then the hub's lane register
-2      partition       the beat's slot, which is the partition's input register
-3      bank            arbitration, grant and deficit update, with the SRAM sampling the granted beat
-4      bank            read data into the same slot (the SRAM's second register)
-5      partition       first return stage into the port's return lane register, and the slot is freed
-6      hub             final return stage into the port's take register
-7      station         credit released, and the head beat bypasses the reorder RAM into the output FIFO
-8      pins            ``P_rsp_valid`` high
+2      partition       the partition's input register, at its pins
+3      partition       the beat's slot
+4      bank            arbitration, grant and deficit update, with the SRAM sampling the granted beat
+5      bank            read data into the same slot (the SRAM's second register)
+6      partition       first return stage into the port's return lane register, and the slot is freed
+7      hub             final return stage into the port's take register
+8      station         credit released, and the head beat bypasses the reorder RAM into the output FIFO
+9      pins            ``P_rsp_valid`` high
 =====  ==============  =============================================================================================
 
-The first beat is on the pins in cycle 8, which the sizing model also measures. The specification's bound is 11 cycles, so three cycles are spare, or two if the grant must later be registered ahead of the SRAM. Any register stage that the bus plan adds costs one cycle on its path and is entered in this table. The first bus plan adds none. A write beat takes the same path. The SRAM writes it at the end of cycle 3, the slot is finished at the end of cycle 4, and an acknowledge without data returns in place of the read data.
+The first beat is on the pins in cycle 9. The specification's bound is 11 cycles, so two cycles are spare, or one if the grant must later be registered ahead of the SRAM. The first plan wrote the beat straight from the hub's lane into its slot and had the first beat in cycle 8. Placed at the slow corner, the hop from the hub left the slot's load decode and the enable of its clock gate too little of the period (Design review, case 15), so the partition's input register was added and the table counts it. A write beat takes the same path. The SRAM writes it at the end of cycle 4, the slot is finished at the end of cycle 5, and an acknowledge without data returns in place of the read data.
 
 Slots and the credit loop
 -------------------------
 
-A slot holds one beat from its issue until its return leaves the partition. Its data register holds the write data before the grant and the read data after it. Each bank has ``SLOTS_DEDICATED`` slots for each port, and each partition has ``SLOTS_SHARED`` more for each port that any of its four banks can use. The sizing model below sets these to 2 and 3, so a partition holds 6 x (4 x 2 + 3) = 66 slots of about 147 bits. The station keeps a credit count for each of the 16 banks and each of the 4 partitions. It issues a beat against a dedicated credit of the beat's bank, or else a shared credit of its partition, or else waits, and it takes the credit back when the beat returns with its bank and slot kind.
+A slot holds one beat from its issue until its return leaves the partition. Its data register holds the write data before the grant and the read data after it. Each bank has ``SLOTS_DEDICATED`` slots for each port, and each partition has ``SLOTS_SHARED`` more for each port that any of its four banks can use. The sizing model below and the testbench's workload set these to 2 and 4, so a partition holds 6 x (4 x 2 + 4) = 72 slots of about 147 bits. The station keeps a credit count for each of the 16 banks and each of the 4 partitions. It issues a beat against a dedicated credit of the beat's bank, or else a shared credit of its partition, or else waits, and it takes the credit back when the beat returns with its bank and slot kind.
 
-The credit loop is counted from the pipeline table. A credit spent by the issue in cycle 1 returns with the take register in cycle 7, is counted at the end of that cycle and can carry a new beat in cycle 8, so the loop is 7 cycles without contention. The partition frees the slot at the end of cycle 5, two cycles before the station can spend it again. Each cycle that a beat waits at its bank, and each cycle that its return lane waits for the take, lengthens the loop by one.
+The credit loop is counted from the pipeline table. A credit spent by the issue in cycle 1 returns with the take register in cycle 8, is counted at the end of that cycle and can carry a new beat in cycle 9, so the loop is 8 cycles without contention. The partition frees the slot at the end of cycle 6, and the beat that spends the credit again reaches the slot at the end of cycle 11, so a slot is never written while it is still in use. Each cycle that a beat waits at its bank, and each cycle that its return lane waits for the take, lengthens the loop by one.
 
-At uniform addresses a port sends 1/16 beat a cycle to each bank. Over a 7-cycle loop that keeps 0.44 slots busy at each bank against two dedicated, and 1.75 busy in each partition against eleven. The mean is not the limit. The station issues in order, and a beat that finds its bank's slots and its partition's shared slots all taken holds up every beat behind it. One-beat and mixed-length bursts at random addresses meet this far more often than 8-beat bursts, which touch eight different banks. A port holds at most five beats at one bank (two dedicated and three shared), which bounds its share of a contended bank to about 5 in 7 cycles.
+At uniform addresses a port sends 1/16 beat a cycle to each bank. Over an 8-cycle loop that keeps 0.5 slots busy at each bank against two dedicated, and 2 busy in each partition against twelve. The mean is not the limit. The station issues in order, and a beat that finds its bank's slots and its partition's shared slots all taken holds up every beat behind it. One-beat and mixed-length bursts at random addresses meet this far more often than 8-beat bursts, which touch eight different banks. A port holds at most six beats at one bank (two dedicated and four shared), which bounds its share of a contended bank to about 6 in 8 cycles.
 
 The throughput target of 17.0 GB/s is 17.0 / (16 B / 0.938 ns) = 0.9966 beats a cycle for every port. The slot counts are set by the sizing model in model/sizing, a cycle model of the stations, hub and partitions with the loop of the table above. It runs six ports at uniform addresses with weights of 1 and ``P_rsp_ready`` high, for 8-beat reads, writes and an even mix, for one-beat bursts and for bursts of 1 to 8 beats, and reports the slowest port. It also runs each configuration with the loop one and two cycles longer, as a station added on the return path would make it. The table gives its run of 200,000 cycles after 4,000 of warm-up (seed 1). A second seed gave the same figures within 0.0003.
 
@@ -63,7 +64,7 @@ The throughput target of 17.0 GB/s is 17.0 / (16 B / 0.938 ns) = 0.9966 beats a 
    3          2       84                 1.0000        1.0000         1.0000      0.9997    1.0000        meets
    =========  ======  =================  ============  =============  ==========  ========  ============  ========
 
-Every row meets the target with 8-beat bursts, and the one-beat workload decides. The counts are 2 dedicated and 3 shared, the fewest slots that meet the target. With the loop one or two cycles longer, 2 and 3 still gives 0.9990 and 0.9981, while 3 and 1 falls to 0.9944 at two cycles. 2 and 1 misses even for one port alone with one-beat reads (0.9920). Every count in the RTL is written in terms of the package constants, so a change of row changes no code.
+Every row meets the target with 8-beat bursts, and the one-beat workload decides. With the loop as first planned, 2 dedicated and 3 shared slots were the fewest that met the target, and 2 and 1 missed even for one port alone with one-beat reads (0.9920). The partition's input register then lengthened the loop by one cycle. The model still gives 0.9990 for 2 and 3 with that loop, but the testbench on the RTL measured 17.002 GB/s (0.9968 beats a cycle) for one-beat transfers, which leaves no margin, against 17.025 GB/s (0.9981) with 2 and 4. The counts are therefore 2 dedicated and 4 shared. The model leaves out the skid buffer's and the reorder buffer's own stalls, which is why it reads higher than the RTL. Every count in the RTL is written in terms of the package constants, so a change of row changes no code.
 
 Reorder buffer, tag queue and FIFOs
 -----------------------------------

@@ -28,6 +28,13 @@ module xbar_bank
   localparam int FIRST_SHARED = BANKS_PER_PART * SLOTS_DEDICATED;
 
   logic                                                          rst_n_q;
+  logic [PORTS-1:0]                                              lane_valid;
+  logic [PORTS-1:0]                                              lane_write;
+  logic [PORTS-1:0][BANK_BITS-1:0]                               lane_bank;
+  logic [PORTS-1:0][ROW_BITS-1:0]                                lane_row;
+  logic [PORTS-1:0]                                              lane_shared;
+  logic [PORTS-1:0][ROB_BITS-1:0]                                lane_rob;
+  logic [PORTS-1:0][DATA_BITS-1:0]                               lane_data;
   logic [PORTS-1:0][WEIGHT_BITS-1:0]                             weight_q;
   logic [BANKS_PER_PART-1:0][PORTS-1:0][SLOTS_SHARED-1:0]        unit_shared_grant;
   logic [BANKS_PER_PART-1:0][PORTS-1:0][SLOTS_SHARED-1:0]        unit_shared_fresh;
@@ -64,6 +71,25 @@ module xbar_bank
     weight_q <= weight;
   end
 
+  // request lanes land in flops at the pins, so the slot decode and its clock gate enables
+  // get a whole cycle instead of what the hub's hop leaves of it
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_write <= req_write;
+    lane_bank <= req_bank;
+    lane_row <= req_row;
+    lane_shared <= req_shared;
+    lane_rob <= req_rob;
+    lane_data <= req_data;
+  end
+
   // banks
   xbar_bank_unit #(
     .BANK(0)
@@ -72,13 +98,13 @@ module xbar_bank
     .rst_n       (rst_n_q),
     .scan_en     (scan_en),
     .weight      (weight_q),
-    .req_valid   (req_valid),
-    .req_write   (req_write),
-    .req_bank    (req_bank),
-    .req_row     (req_row),
-    .req_shared  (req_shared),
-    .req_rob     (req_rob),
-    .req_data    (req_data),
+    .req_valid   (lane_valid),
+    .req_write   (lane_write),
+    .req_bank    (lane_bank),
+    .req_row     (lane_row),
+    .req_shared  (lane_shared),
+    .req_rob     (lane_rob),
+    .req_data    (lane_data),
     .shared_pick (shared_pick),
     .shared_write(shared_write),
     .shared_row  (shared_row),
@@ -101,13 +127,13 @@ module xbar_bank
     .rst_n       (rst_n_q),
     .scan_en     (scan_en),
     .weight      (weight_q),
-    .req_valid   (req_valid),
-    .req_write   (req_write),
-    .req_bank    (req_bank),
-    .req_row     (req_row),
-    .req_shared  (req_shared),
-    .req_rob     (req_rob),
-    .req_data    (req_data),
+    .req_valid   (lane_valid),
+    .req_write   (lane_write),
+    .req_bank    (lane_bank),
+    .req_row     (lane_row),
+    .req_shared  (lane_shared),
+    .req_rob     (lane_rob),
+    .req_data    (lane_data),
     .shared_pick (shared_pick),
     .shared_write(shared_write),
     .shared_row  (shared_row),
@@ -130,13 +156,13 @@ module xbar_bank
     .rst_n       (rst_n_q),
     .scan_en     (scan_en),
     .weight      (weight_q),
-    .req_valid   (req_valid),
-    .req_write   (req_write),
-    .req_bank    (req_bank),
-    .req_row     (req_row),
-    .req_shared  (req_shared),
-    .req_rob     (req_rob),
-    .req_data    (req_data),
+    .req_valid   (lane_valid),
+    .req_write   (lane_write),
+    .req_bank    (lane_bank),
+    .req_row     (lane_row),
+    .req_shared  (lane_shared),
+    .req_rob     (lane_rob),
+    .req_data    (lane_data),
     .shared_pick (shared_pick),
     .shared_write(shared_write),
     .shared_row  (shared_row),
@@ -159,13 +185,13 @@ module xbar_bank
     .rst_n       (rst_n_q),
     .scan_en     (scan_en),
     .weight      (weight_q),
-    .req_valid   (req_valid),
-    .req_write   (req_write),
-    .req_bank    (req_bank),
-    .req_row     (req_row),
-    .req_shared  (req_shared),
-    .req_rob     (req_rob),
-    .req_data    (req_data),
+    .req_valid   (lane_valid),
+    .req_write   (lane_write),
+    .req_bank    (lane_bank),
+    .req_row     (lane_row),
+    .req_shared  (lane_shared),
+    .req_rob     (lane_rob),
+    .req_data    (lane_data),
     .shared_pick (shared_pick),
     .shared_write(shared_write),
     .shared_row  (shared_row),
@@ -200,7 +226,7 @@ module xbar_bank
       logic                 fresh;
       logic [DATA_BITS-1:0] read_data;
 
-      assign load = req_valid[p] & req_shared[p] & shared_pick[p][k];
+      assign load = lane_valid[p] & lane_shared[p] & shared_pick[p][k];
 
       always_comb begin
         grant = 1'b0;
@@ -220,9 +246,9 @@ module xbar_bank
         .rst_n      (rst_n_q),
         .scan_en    (scan_en),
         .load       (load),
-        .load_write (req_write[p]),
-        .load_header({req_bank[p], req_row[p], req_rob[p]}),
-        .load_data  (req_data[p]),
+        .load_write (lane_write[p]),
+        .load_header({lane_bank[p], lane_row[p], lane_rob[p]}),
+        .load_data  (lane_data[p]),
         .grant      (grant),
         .read_data  (read_data),
         .free       (slot_free[p][FIRST_SHARED+k]),

@@ -16,7 +16,7 @@ package xbar_pkg;
 
   // slots in each partition
   localparam int SLOTS_DEDICATED = 2;
-  localparam int SLOTS_SHARED = 3;
+  localparam int SLOTS_SHARED = 4;
 
   // reorder buffer and tag queue of a port station
   localparam int ROB_DEPTH = 128;

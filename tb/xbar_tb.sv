@@ -5,6 +5,10 @@ module xbar_tb;
   localparam int UNIFORM = 0;
   localparam int ONE_BANK = 1;
   localparam int WINDOW = 2;
+  localparam int ROWS = 3;
+
+  // grants that a share window may be off by at each end
+  localparam real GRANT_SLACK = 1.0;
 
   // settings
   real period_ns;
@@ -164,6 +168,7 @@ module xbar_tb;
   longint weights_changed;
   longint hot_since;
   real share_error_max;
+  real grant_error_max;
   bit apb_background;
   int unsigned state;
 
@@ -218,6 +223,7 @@ module xbar_tb;
     if (state == 0) state = 1;
     errors = 0;
     share_error_max = 0.0;
+    grant_error_max = 0.0;
     apb_background = 0;
     weights_changed = 0;
     hot_since = 0;
@@ -374,10 +380,28 @@ module xbar_tb;
     end
   endfunction
 
+  // Each port keeps to four rows of its own, so that its reads check the
+  // order of its beats at the bank through the data.
   function automatic void hot_bank(int bank);
-    set_all(75, 1, 1, ONE_BANK, 0, 100);
-    for (int p = 0; p < 6; p++) traffic.bank[p] = bank;
+    set_all(50, 1, 1, ROWS, 0, 100);
+    for (int p = 0; p < 6; p++) begin
+      traffic.bank[p] = bank;
+      traffic.bank_count[p] = 1;
+      traffic.row_base[p] = 40 * p + pick(0, 36);
+      traffic.row_count[p] = 4;
+    end
     hot_since = model.cycle;
+  endfunction
+
+  // all six ports on the four banks of one partition, each on rows of its own
+  function automatic void hot_partition(int part, int read_percent);
+    set_all(read_percent, 1, 1, ROWS, 0, 100);
+    for (int p = 0; p < 6; p++) begin
+      traffic.bank[p] = part;
+      traffic.bank_count[p] = 4;
+      traffic.row_base[p] = 40 * p + pick(0, 32);
+      traffic.row_count[p] = 8;
+    end
   endfunction
 
   task automatic drain(int limit);
@@ -448,37 +472,50 @@ module xbar_tb;
   // Grants at one bank with all six ports waiting, counted from their returns.
   // The window opens 130 cycles after the last weight change (the 120 allowed
   // for the load, then the read latency) and 300 after the traffic moved to
-  // the bank. Each round of the weights gives every port exactly its weight,
-  // so over 1,200 grants a share can only be off by a partial round.
-  task automatic measure_shares(string name);
+  // the bank. It spans whole rounds of the weights, in which every port gets
+  // exactly its weight, and a window that starts inside a round gains or
+  // loses a grant or two at each end.
+  task automatic measure_shares(string name, int length);
     int total;
     int sum;
+    int window;
     real share;
     real expected;
     real worst;
+    real worst_grants;
     string line;
-    while (model.cycle < weights_changed + 130 || model.cycle < hot_since + 300) @(posedge clk);
-    model.open_window(model.cycle + 1, model.cycle + 1200);
-    tick(1210);
-    total = 0;
     sum = 0;
-    for (int p = 0; p < 6; p++) begin
-      total += model.window_count[p];
-      sum += weights[p];
-    end
-    if (total < 1080) fail($sformatf("contended bank served only %0d beats in 1200 cycles", total));
+    for (int p = 0; p < 6; p++) sum += weights[p];
+    for (int p = 0; p < 6; p++)
+      if (2 * weights[p] > sum) fail($sformatf("weight %0d of port %0d is more than half of %0d, beyond the reachable ratios", weights[p], p, sum));
+    window = sum * ((length + sum - 1) / sum);
+    while (model.cycle < weights_changed + 130 || model.cycle < hot_since + 300) @(posedge clk);
+    model.open_window(model.cycle + 1, model.cycle + window);
+    tick(window + 10);
+    total = 0;
+    for (int p = 0; p < 6; p++) total += model.window_count[p];
+    if (total < window - 2) fail($sformatf("contended bank served only %0d beats in %0d cycles", total, window));
     worst = 0.0;
+    worst_grants = 0.0;
     line = "";
     for (int p = 0; p < 6; p++) begin
       share = real'(model.window_count[p]) / real'(total);
       expected = real'(weights[p]) / real'(sum);
       if (share - expected > worst) worst = share - expected;
       if (expected - share > worst) worst = expected - share;
-      line = {line, $sformatf(" %0.3f/%0.3f", share, expected)};
+      if ((share - expected) * total > worst_grants) worst_grants = (share - expected) * total;
+      if ((expected - share) * total > worst_grants) worst_grants = (expected - share) * total;
+      line = {line, $sformatf(" %0d/%0.1f", model.window_count[p], expected * total)};
     end
-    $display("shares %s (measured/expected):%s", name, line);
+    $display("grants %s in %0d cycles (measured/expected):%s", name, window, line);
     if (worst > share_error_max) share_error_max = worst;
-    if (worst > 0.02) fail($sformatf("shares %s off by %0.3f", name, worst));
+    if (worst_grants > grant_error_max) grant_error_max = worst_grants;
+    if (worst_grants > GRANT_SLACK) fail($sformatf("grants %s off by %0.1f", name, worst_grants));
+  endtask
+
+  task automatic set_weight_list(int list [6]);
+    for (int p = 0; p < 6; p++)
+      if (list[p] != weights[p]) set_weight(p, list[p]);
   endtask
 
   // tests
@@ -534,8 +571,8 @@ module xbar_tb;
     drain(100);
     if (model.latency_count != 192) fail($sformatf("%0d of 192 latencies measured", model.latency_count));
     if (model.latency_max > 11) fail($sformatf("read latency %0d beyond the bound of 11", model.latency_max));
-    if (model.latency_min != 8 || model.latency_max != 8)
-      fail($sformatf("uncontended read latency %0d to %0d cycles, specified 8", model.latency_min, model.latency_max));
+    if (model.latency_min != 9 || model.latency_max != 9)
+      fail($sformatf("uncontended read latency %0d to %0d cycles, specified 9", model.latency_min, model.latency_max));
     $display("FIGURE read_latency_min %0d", model.latency_min);
     $display("FIGURE read_latency_max %0d", model.latency_max);
   endtask
@@ -600,15 +637,33 @@ module xbar_tb;
     set_all(50, 1, 2, WINDOW, 10, 90);
     tick(1500);
     drain(3000);
+
+    // Every port on the four banks of one partition, one partition after
+    // another, with two ports at a time weighted high. Their beats wait
+    // through the first part of each round and are then granted at all four
+    // banks at once, so that up to eleven of a port's finished beats queue
+    // behind the partition's return lane in every order of age.
+    for (int part = 0; part < 4; part++) begin
+      hot_partition(part, 50);
+      for (int pair = 0; pair < 3; pair++) begin
+        int list [6];
+        for (int p = 0; p < 6; p++) list[p] = p / 2 == pair ? 8 : 1;
+        set_weight_list(list);
+        tick(200);
+      end
+    end
+    drain(3000);
+    set_weights(1, 1, 1, 1, 1, 1);
   endtask
 
   task automatic test_weights();
     logic [31:0] value;
     bit error;
+    int sets [3][6];
     preload();
     hot_bank(pick(0, 15));
     tick(200);
-    measure_shares("default");
+    measure_shares("default", 1200);
 
     check_registers();
     apb.write(12'h004, 32'hffff_fff7, error);
@@ -633,13 +688,31 @@ module xbar_tb;
 
     set_weights(1, 2, 3, 4, 3, 2);
     check_registers();
-    measure_shares("1,2,3,4,3,2");
+    measure_shares("1,2,3,4,3,2", 1200);
     set_weights(3, 1, 2, 1, 3, 2);
-    measure_shares("3,1,2,1,3,2");
+    measure_shares("3,1,2,1,3,2", 1200);
     set_weights(5, 10, 15, 15, 10, 5);
-    measure_shares("5,10,15,15,10,5");
+    measure_shares("5,10,15,15,10,5", 1200);
+
+    // Every bank in turn under two weight sets, the large one and one of the
+    // small ones. The first two are complements, so each bit of each port's
+    // weight takes both values, and the large set leaves every port a deficit
+    // of several grants. A stuck low bit barely moves a large weight's share,
+    // so the third set is small where the large set has its low bits clear.
+    sets = '{'{14, 13, 11, 7, 12, 10}, '{1, 2, 4, 8, 3, 5}, '{2, 1, 1, 1, 4, 2}};
+    for (int bank = 0; bank < 16; bank++) begin
+      int light;
+      light = 1 + (bank / 2) % 2;
+      hot_bank(bank);
+      set_weight_list(sets[bank % 2 == 0 ? 0 : light]);
+      measure_shares($sformatf("bank %0d", bank), 300);
+      set_weight_list(sets[bank % 2 == 0 ? light : 0]);
+      measure_shares($sformatf("bank %0d", bank), 300);
+    end
+    check_registers();
     drain(3000);
     $display("FIGURE weight_share_error_max %0.4f", share_error_max);
+    $display("FIGURE weight_grant_error_max %0.1f", grant_error_max);
   endtask
 
   task automatic test_backpressure();
@@ -759,7 +832,7 @@ module xbar_tb;
     check_exit_accepts();
     hot_bank(pick(0, 15));
     weights_changed = model.reset_exit_edge;
-    measure_shares("after a reset with two writes");
+    measure_shares("after a reset with two writes", 1200);
 
     // one-cycle reset in mid-burst
     set_all(40, 4, 8, WINDOW, 0, 90);
@@ -779,7 +852,7 @@ module xbar_tb;
     tick(300);
     hot_bank(pick(0, 15));
     weights_changed = model.reset_exit_edge;
-    measure_shares("after two more resets");
+    measure_shares("after two more resets", 1200);
     drain(4000);
 
     cuts = 0;
@@ -799,7 +872,7 @@ module xbar_tb;
     set_weight(0, 3);
     set_weight(2, 3);
     set_weight(5, 3);
-    measure_shares("three writes");
+    measure_shares("three writes", 1200);
 
     // reset in the middle of an access, which the master abandons
     fork
@@ -826,10 +899,10 @@ module xbar_tb;
     if (error || value !== 32'd1) fail($sformatf("WEIGHT_HOST reads %08h error %0b after the apb reset", value, error));
     check_registers();
     weights_changed = reset_end;
-    measure_shares("after the apb reset");
+    measure_shares("after the apb reset", 1200);
 
     set_weight(1, 2);
-    measure_shares("after a write");
+    measure_shares("after a write", 1200);
     drain(4000);
   endtask
 
