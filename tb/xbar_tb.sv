@@ -7,7 +7,7 @@ module xbar_tb;
   localparam int WINDOW = 2;
   localparam int ROWS = 3;
 
-  // grants that a share window may be off by at each end
+  // grants that a port's count in a share window may be off by
   localparam real GRANT_SLACK = 1.0;
 
   // settings
@@ -473,8 +473,9 @@ module xbar_tb;
   // The window opens 130 cycles after the last weight change (the 120 allowed
   // for the load, then the read latency) and 300 after the traffic moved to
   // the bank. It spans whole rounds of the weights, in which every port gets
-  // exactly its weight, and a window that starts inside a round gains or
-  // loses a grant or two at each end.
+  // exactly its weight. The grant order repeats from round to round, so the
+  // counts come out exact wherever the window starts, and the slack only
+  // covers a return that slips across an edge.
   task automatic measure_shares(string name, int length);
     int total;
     int sum;
@@ -638,18 +639,26 @@ module xbar_tb;
     tick(1500);
     drain(3000);
 
-    // Every port on the four banks of one partition, one partition after
-    // another, with two ports at a time weighted high. Their beats wait
-    // through the first part of each round and are then granted at all four
-    // banks at once, so that up to eleven of a port's finished beats queue
-    // behind the partition's return lane in every order of age.
+    // Every port on the four banks of one partition, first at equal weights.
+    // Then two ports at a time weigh 1 against 15, so their beats fill all
+    // their slots there and wait. The other four stop, and the waiting beats
+    // are granted at all four banks within a few cycles, so that many
+    // finished beats of a port queue behind the partition's return lane in
+    // every order of age.
     for (int part = 0; part < 4; part++) begin
+      int list [6];
+      list = '{1, 1, 1, 1, 1, 1};
+      set_weight_list(list);
       hot_partition(part, 50);
+      tick(300);
       for (int pair = 0; pair < 3; pair++) begin
-        int list [6];
-        for (int p = 0; p < 6; p++) list[p] = p / 2 == pair ? 8 : 1;
+        for (int p = 0; p < 6; p++) list[p] = p / 2 == pair ? 1 : 15;
         set_weight_list(list);
-        tick(200);
+        hot_partition(part, 50);
+        tick(150);
+        for (int p = 0; p < 6; p++)
+          if (p / 2 != pair) traffic.mode[p] = IDLE;
+        tick(100);
       end
     end
     drain(3000);

@@ -15,6 +15,7 @@ module xbar_traffic (
   localparam int UNIFORM = 0;
   localparam int ONE_BANK = 1;
   localparam int WINDOW = 2;
+  localparam int ROWS = 3;
 
   typedef struct packed {
     logic write;
@@ -36,6 +37,9 @@ module xbar_traffic (
   int bank [6];
   int base [6];
   int span [6];
+  int row_base [6];
+  int row_count [6];
+  int bank_count [6];
   int gap_percent [6];
   int ready_percent [6];
 
@@ -82,6 +86,9 @@ module xbar_traffic (
       bank[p] = 0;
       base[p] = 0;
       span[p] = 4096;
+      row_base[p] = 0;
+      row_count[p] = 256;
+      bank_count[p] = 1;
       gap_percent[p] = 0;
       ready_percent[p] = 100;
       have_current[p] = 0;
@@ -134,6 +141,7 @@ module xbar_traffic (
     case (address_kind[p])
       ONE_BANK: return {8'(random_word()), 4'(bank[p])};
       WINDOW: return 12'(base[p] + pick(0, span[p] - 1));
+      ROWS: return {8'(row_base[p] + pick(0, row_count[p] - 1)), 4'(bank[p] + 4 * pick(0, bank_count[p] - 1))};
       default: return 12'(random_word());
     endcase
   endfunction
