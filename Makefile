@@ -57,7 +57,8 @@ export BANK_DIR BANK_SDC
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan-swap bank-global-place bank-scan-stitch bank-detail-place
 .PHONY: bank-place bank-picture bank-early
-.PHONY: bank-clock-tree
+.PHONY: bank-clock-tree bank-global-route bank-detail-route bank-eco bank-antenna bank-fill bank-final
+.PHONY: bank-gds bank-views bank-route bank-route-picture bank-signoff bank-equiv
 bank-synth: $(BANK_DIR)/1_synth.v
 bank-floorplan: $(BANK_DIR)/2_floorplan.odb
 bank-pdn: $(BANK_DIR)/3_pdn.odb
@@ -68,6 +69,16 @@ bank-detail-place: $(BANK_DIR)/7_detail_place.odb
 bank-picture: $(BANK_DIR)/7_detail_place.png
 bank-place: bank-detail-place bank-picture
 bank-clock-tree: $(BANK_DIR)/8_clock_tree.odb
+bank-global-route: $(BANK_DIR)/9_global_route.odb
+bank-detail-route: $(BANK_DIR)/10_detail_route.odb
+bank-eco: $(BANK_DIR)/11_eco.odb
+bank-antenna: $(BANK_DIR)/12_antenna.odb
+bank-fill: $(BANK_DIR)/13_fill.odb
+bank-final: $(BANK_DIR)/final.odb
+bank-gds: $(BANK_DIR)/final.gds
+bank-views: $(BANK_DIR)/views/xbar_bank.lef
+bank-route-picture: $(BANK_DIR)/final.png
+bank-route: bank-gds bank-views bank-route-picture
 
 # synthesis at the slow corner, RVT first
 BANK_SYNTH_SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(call cell_libs,$(BANK_SYNTH_VTS),SS) $(DONT_USE_CELLS)
@@ -105,6 +116,48 @@ $(eval $(call bank_stage,5_global_place,$(BANK_DIR)/4_scan_swap.odb,global_place
 $(eval $(call bank_stage,6_scan_stitch,$(BANK_DIR)/5_global_place.odb,scan_stitch))
 $(eval $(call bank_stage,7_detail_place,$(BANK_DIR)/6_scan_stitch.odb,detail_place))
 $(eval $(call bank_stage,8_clock_tree,$(BANK_DIR)/7_detail_place.odb,clock_tree))
+$(eval $(call bank_stage,9_global_route,$(BANK_DIR)/8_clock_tree.odb,global_route))
+$(eval $(call bank_stage,10_detail_route,$(BANK_DIR)/9_global_route.odb,detail_route))
+$(eval $(call bank_stage,11_eco,$(BANK_DIR)/10_detail_route.odb,eco))
+$(eval $(call bank_stage,12_antenna,$(BANK_DIR)/11_eco.odb,antenna))
+$(eval $(call bank_stage,13_fill,$(BANK_DIR)/12_antenna.odb,fill))
+$(eval $(call bank_stage,final,$(BANK_DIR)/13_fill.odb,final))
+
+# the final stage writes the DEF, the routed netlist and the SPEF beside its database
+BANK_VIEWS = $(BANK_DIR)/views
+$(BANK_DIR)/final.def $(BANK_VIEWS)/xbar_bank.v $(BANK_VIEWS)/xbar_bank.spef: $(BANK_DIR)/final.odb
+
+# GDS: the kit's cells streamed into the routed DEF; the bank macros have no layout and stay empty cells
+BANK_GDS_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BANK_CELL_GDS) $(BANK_EMPTY_CELLS)
+BANK_CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+BANK_EMPTY_CELLS = fakeram_256x128
+
+$(BANK_DIR)/final_gds.md5: $(BANK_DIR)/final.def flow/bank/gds.py FORCE
+	$(call hash,$(BANK_GDS_SETTINGS))
+
+$(BANK_DIR)/final.gds: $(BANK_DIR)/final_gds.md5
+	klayout -zz -rd design=$(BANK_DIR)/final.def -rd output=$@.tmp -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd libraries="$(BANK_CELL_GDS)" \
+	  -rd allow_empty="$(BANK_EMPTY_CELLS)" -r flow/bank/gds.py > $(BANK_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BANK_DIR)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+
+# abstract and timing views, a corner a session
+BANK_LEF = $(BANK_VIEWS)/xbar_bank.lef
+BANK_LIBS = $(foreach corner,ss tt ff,$(BANK_VIEWS)/xbar_bank_$(corner).lib)
+
+$(BANK_VIEWS)/views.md5: $(BANK_DIR)/final.odb $(BANK_VIEWS)/xbar_bank.spef $(BANK_SDC) flow/bank/views.tcl tools/tools.mk FORCE
+	$(call hash,$(TOOL_VERSIONS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
+
+$(BANK_LEF) $(BANK_LIBS) &: $(BANK_VIEWS)/views.md5
+	for corner in ss tt ff; do \
+	  BANK_VIEWS_CORNER=$$corner SIGNOFF_MODE=func $(LAYOUT) -log $(BANK_DIR)/logs/views_$$corner.log flow/bank/views.tcl > /dev/null \
+	    || { tail -20 $(BANK_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+$(BANK_DIR)/final.png: $(BANK_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -threads $(THREADS) -no_init -no_splash -exit -log $(BANK_DIR)/logs/final_picture.log flow/picture.tcl > /dev/null
 
 # the DEF comes with the placed database; the picture is drawn by OpenROAD from it
 $(BANK_DIR)/7_detail_place.def: $(BANK_DIR)/7_detail_place.odb
@@ -117,23 +170,71 @@ $(BANK_DIR)/7_detail_place.png: $(BANK_DIR)/7_detail_place.def flow/picture.tcl
 bank-early: $(BANK_DIR)/7_detail_place.def
 	signoff run signoff/xbar_bank.toml -j $(THREADS) --early $< --out $(BANK_EARLY_DIR)
 
+# the whole sign-off of the routed partition, one whole run on the machine at a time
+BANK_SIGNOFF_DIR = $(BUILD)/signoff/xbar_bank
+bank-signoff: $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
+	flock /tmp/xbar-signoff.lock signoff run signoff/xbar_bank.toml -j $(THREADS) --out $(BANK_SIGNOFF_DIR)
+
+# equivalence of the last placed netlist with the RTL, in functional mode with scan_out left out
+include tools/equiv.mk
+BANK_EQUIV_DIR = $(BANK_DIR)/equiv
+BANK_EQUIV_STAGE = 7_detail_place
+
+$(BANK_EQUIV_DIR)/$(BANK_EQUIV_STAGE).v: $(BANK_DIR)/$(BANK_EQUIV_STAGE).odb flow/bank/netlist.tcl
+	@mkdir -p $(BANK_EQUIV_DIR)
+	BANK_NETLIST_STAGE=$(BANK_EQUIV_STAGE) BANK_NETLIST=$@.tmp BANK_NETLIST_REMOVE=scan_out SIGNOFF_MODE=func \
+	$(LAYOUT) -log $(BANK_DIR)/logs/equiv_netlist.log flow/bank/netlist.tcl > /dev/null \
+	  || { tail -20 $(BANK_DIR)/logs/equiv_netlist.log; exit 1; }
+	mv $@.tmp $@
+
+bank-equiv: $(BANK_EQUIV_DIR)/$(BANK_EQUIV_STAGE).v
+	EQUIV_TOP=xbar_bank EQUIV_RTL="$(BANK_RTL)" EQUIV_NETLIST=$< EQUIV_STAGES=$(BANK_DIR)/synth/stages \
+	EQUIV_LIBS="$(call cell_libs,$(VT_FLAVOURS),SS) $(LIB_DIR)/fakeram_256x128.lib" EQUIV_BLACKBOXES=fakeram_256x128 \
+	EQUIV_CLOCKS=clk EQUIV_HOLD=scan_en=0 EQUIV_REMOVE=scan_out EQUIV_DIR=$(BANK_EQUIV_DIR)/run \
+	$(EQUIVALENCE_CHECK)
+
 -include flow/top/top.mk
 include tests/checks.mk
+include tests/measure.mk
+include model/model.mk
 
 # continuous integration: the function at both levels, both levels placed and held to the
-# floorplan, the placed partition's netlist proved against the RTL, and early sign-off
+# floorplan, and early sign-off of each placed level; independent targets, so make -j runs them side by side
 CI_DIR = $(BUILD)/ci
-.PHONY: ci ci-function ci-flow ci-early
-ci: ci-function ci-flow ci-early
+.PHONY: ci ci-function-top ci-function-bank ci-flow ci-early-bank ci-early-top
+ci: ci-function-top ci-function-bank ci-early-bank ci-early-top
 
-ci-function:
-	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/xbar
+ci-function-top:
+	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/xbar
+
+ci-function-bank:
 	signoff run signoff/xbar_bank.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/xbar_bank
 
-ci-flow: bank-place xbar-place check-floorplan check-floorplan-cases
+# the top is placed on views of the placed partition, so CI need not route it
+CI_BANK_VIEWS = XBAR_BANK_VIEWS=$(XBAR_BANK_PLACED_VIEWS)
 
-ci-early: ci-flow
+ci-flow:
+	$(MAKE) bank-place
+	$(MAKE) xbar-place check-floorplan check-floorplan-cases $(CI_BANK_VIEWS)
+
+ci-early-bank: ci-flow
 	signoff run signoff/xbar_bank.toml -j $(THREADS) --early $(BANK_DIR)/7_detail_place.def \
 	  --out $(CI_DIR)/xbar_bank.early
+
+ci-early-top: ci-flow
 	signoff run signoff/xbar.toml -j $(THREADS) -D bank_views=$(XBAR_BANK_PLACED_VIEWS) \
 	  --early $(XBAR_DIR)/7_detail_place.def --out $(CI_DIR)/xbar.early
+
+# every level from a clean checkout to GDS with its whole sign-off, then the project's own checks;
+# each step runs even when one before it fails, and the target fails if any did
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) bank-route || status=1; \
+	$(MAKE) bank-signoff || status=1; \
+	$(MAKE) xbar-route XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
+	$(MAKE) xbar-signoff XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
+	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-reset || status=1; \
+	$(MAKE) -k measure XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
+	exit $$status

@@ -390,21 +390,6 @@ if {$level eq "bank"} {
   result pin_end [expr {$count > 0 && $sum_y / $count < [$die yMax] / 2.0}] \
     [format "pins centred at %.1f um of %.1f, the end that faces the hub in R0" [um [expr {$sum_y / max($count, 1)}]] [um [$die yMax]]]
 
-  # Mirrored copies keep M4 and M6 pins on the top's tracks only if both sit
-  # on the same 8 nm grid; pitches are 48 and 64 nm.
-  set residues [dict create]
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        if {$layer in {M4 M6}} {
-          dict set residues $layer [expr {round(([$box yMin] + [$box yMax]) / 2.0) % 8}]
-        }
-      }
-    }
-  }
-  set same [expr {[dict size $residues] < 2 || [dict get $residues M4] == [dict get $residues M6]}]
-  result mirror_tracks $same "pin centres modulo 8 nm by layer: $residues"
   finish
 }
 
@@ -527,6 +512,37 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
   result ${name}_pins [expr {$total > 0 && $off == 0 && $toward}] \
     [format "%d of %d signal pins off the spine edge, pins centred %.1f um from the die's middle row and the partition %.1f um" \
       $off $total [um [expr {abs($mean_y - $middle_y)}]] [um [expr {abs($y - $middle_y)}]]]
+}
+
+# every pin of every copy on one of the top's tracks of its layer; the mirrored copies'
+# pins land there only if the top's tracks follow them, so this is judged here, not in the partition
+foreach layer_name {M4 M6} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  foreach track [$grid getGridY] {
+    set on_track($layer_name,$track) 1
+  }
+}
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set off_track {}
+  set total 0
+  foreach iterm [[$block findInst $name] getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set layer_name [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    if {$layer_name ni {M4 M6}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![info exists on_track($layer_name,$y)]} {
+      lappend off_track [$mterm getName]
+    }
+    incr total
+  }
+  result ${name}_pin_tracks [expr {$total > 0 && [llength $off_track] == 0}] \
+    "[llength $off_track] of $total M4 and M6 pins off the top's tracks[expr {[llength $off_track] ? ", such as [lindex $off_track 0]" : ""}]"
 }
 
 # channels

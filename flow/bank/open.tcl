@@ -1,5 +1,16 @@
-foreach library [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $library
+# one corner, the slow one, unless the stage names several; the macros have one view for all
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set libraries [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
+    foreach library [concat $::env($libraries) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $library
+    }
+  }
+} else {
+  foreach library [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $library
+  }
 }
 
 if {$previous eq "1_synth.v"} {

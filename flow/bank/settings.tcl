@@ -21,3 +21,17 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # placement
 set place_density 0.62
 set scan_band_height 2.7
+
+# clock tree, with clock wires estimated on M5
+set clock_layer M5
+set clock_skew 25
+set clock_slew 45
+set gate_cell ICGx1_ASAP7_75t_R
+set gated_sinks 16
+set gated_span 50
+set hold_margin 10
+set macro_clock_offset 25
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6

@@ -22,6 +22,16 @@ close $source
 close $copy
 read_sdc $views/xbar_bank_views.sdc
 source $::env(RC_TCL)
+
+# A placed partition has no clock tree, so its clk pin would load the top's
+# tree with every flop (1.1 pF) at no insertion delay. A trial tree, never
+# saved, gives the pin and the latency that the routed partition will have.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew 25
+set ::clock_tree_built 1
+read_sdc $views/xbar_bank_views.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 if {$corner eq "ss"} {

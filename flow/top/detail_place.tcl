@@ -11,6 +11,7 @@ estimate_parasitics -placement
 # one is given, which also buffers the wide selects of the hub.
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $max_fanout [current_design]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $detail_max_displacement

@@ -9,15 +9,42 @@ source $::env(TRACKS_TCL)
 odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
 make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset [expr {$m6_offset / double($dbu)}] -y_pitch 0.064
 
+# M4 in two phases, split in the gap between the rows of partitions
+set m4_split [expr {round(($lower_y + $bank_height + $upper_y) / 2.0 * $dbu)}]
+set m4_layer [[ord::get_db_tech] findLayer M4]
+set m4_columns [[$block findTrackGrid $m4_layer] getGridX]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m4_layer]
+set m4_grid [odb::dbTrackGrid_create $block $m4_layer]
+$m4_grid addGridPatternX [lindex $m4_columns 0] [llength $m4_columns] \
+  [expr {[lindex $m4_columns 1] - [lindex $m4_columns 0]}]
+set die_top [expr {round($die_height * $dbu)}]
+set lower_count [expr {($m4_split - $m4_offset_lower) / $m4_pitch + 1}]
+set last_lower [expr {$m4_offset_lower + ($lower_count - 1) * $m4_pitch}]
+set upper_start [expr {$m4_offset + (($last_lower + 2 * $m4_pitch - $m4_offset - 1) / $m4_pitch) * $m4_pitch}]
+$m4_grid addGridPatternY $m4_offset_lower $lower_count $m4_pitch
+$m4_grid addGridPatternY $upper_start [expr {($die_top - $upper_start) / $m4_pitch}] $m4_pitch
+
+proc m4_offset_at {y} {
+  upvar #0 m4_split split m4_offset upper m4_offset_lower lower
+  return [expr {$y < $split ? $lower : $upper}]
+}
+
 # The notch lies outside the die's outline. A blockage and obstructions on
 # every routing layer over it also keep out tools that see only the die's box.
+# On vertical layers they stop short of the edge: the dram pins stand on it,
+# and an obstruction that touches them leaves the router no access.
 set notch_box [list [expr {round($notch_x * $dbu)}] 0 [expr {round($die_width * $dbu)}] \
   [expr {round($notch_height * $dbu)}]]
 odb::dbBlockage_create $block {*}$notch_box
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer {*}$notch_box
+  if {[$layer getType] ne "ROUTING"} {
+    continue
   }
+  set box $notch_box
+  if {[$layer getDirection] eq "VERTICAL"} {
+    lset box 3 [expr {[lindex $box 3] - round($notch_clearance * $dbu)}]
+  }
+  odb::dbObstruction_create $block $layer {*}$box
 }
 
 # partitions
@@ -80,7 +107,7 @@ foreach {name location orientation} $bank_places {
     if {[off_track $pin_m6 $m6_offset $m6_pitch] != 0} {
       continue
     }
-    set m4_error [off_track $pin_m4 $m4_offset $m4_pitch]
+    set m4_error [off_track $pin_m4 [m4_offset_at [lindex [$inst getLocation] 1]] $m4_pitch]
     set m4_error [expr {min($m4_error, $m4_pitch - $m4_error)}]
     if {$best eq "" || $m4_error < $best_m4} {
       set best $shift

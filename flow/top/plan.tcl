@@ -81,6 +81,16 @@ if {$bank_m4 ne "" && $bank_m6 ne ""} {
   set m6_offset [expr {round(0.016 * $dbu)}]
 }
 
+# A copy mirrored about x has both layers on track only if its M4 and M6 pin
+# centres differ by a multiple of 8 nm. Where they don't, the lower row's M4
+# tracks take their own phase, which puts the mirrored copies' M4 pins on
+# track as well; the phases change in the column gap.
+if {$bank_m4 ne "" && $bank_m6 ne ""} {
+  set m4_offset_lower [expr {$m4_offset + (2 * ($bank_m6 - $bank_m4)) % 16}]
+} else {
+  set m4_offset_lower $m4_offset
+}
+
 # partitions: name, lower-left corner of the placed outline, orientation
 set bank_places [list \
   u_bank0 [list $left_x $upper_y] R0 \

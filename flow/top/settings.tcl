@@ -16,6 +16,7 @@ set tap_distance 25
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set dram_pin_share 0.3
+set notch_clearance 0.1
 set left_pin_margin 10.0
 
 # power grid
@@ -38,3 +39,29 @@ set scan_sync_pattern {_sync\.stage2}
 set scan_core_clock clk
 set scan_apb_clock apb_pclk
 set scan_band_height 5.4
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_max_skew 25
+set rob_clock_buffer BUFx6f_ASAP7_75t_R
+
+# timing repair, in ps
+set setup_margin 10
+set hold_margin 10
+
+# global route; the partitions' pins fill every second M4 and M6 track, so
+# their escape needs more of those layers than the usual reserve leaves
+set routing_adjustment 0.15
+set pin_layer_adjustment 0.10
+
+# detailed route: a band on M5 over the reorder macros' pin edge
+set rob_pin_band 0.1
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# supply straps above M6, per micron as in the extraction rules
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3

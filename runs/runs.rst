@@ -1,0 +1,136 @@
+Runs
+====
+
+Each row is a run that decided something, with its record where it has one. Setup is at the slow corner and hold at the fast one, on estimated wires up to the global route and on extracted wires after it. Area is the utilization of the core by cells, taps and macros. Figures that time paths into or out of the bank macros rest on their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - bank placed, current commit
+     - 7_detail_place
+     - +19.1
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 50,752 cells, 50.1%
+   * - bank clock tree, one gate each (bank-01)
+     - 8_clock_tree
+     - -119.2
+     - -7,925.0
+     - +4.6
+     - not routed
+     - not routed
+     - not recorded
+   * - bank clock tree, gate copies and SLVT (bank-01)
+     - 8_clock_tree
+     - -11.0
+     - -232.4
+     - +10.0
+     - not routed
+     - not routed
+     - 51.7%
+   * - bank global route, no capacity cut (bank-02)
+     - 9_global_route
+     - -21.7
+     - -801.9
+     - +10.0
+     - 0
+     - not routed
+     - 52.4%
+   * - bank global route, a quarter cut (bank-02)
+     - 9_global_route
+     - -24.9
+     - -1,249.2
+     - +10.1
+     - 3,378 tracks
+     - not routed
+     - not recorded
+   * - top placed, read enable from the drain entry (top-01)
+     - 7_detail_place
+     - -19.8
+     - -530.9
+     - not repaired
+     - not routed
+     - not routed
+     - not recorded
+   * - top clock tree, trial tree in the partition view (top-02)
+     - clock tree
+     - +3.4
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - not recorded
+   * - top global route, second repair on the final routes (top-03)
+     - global route
+     - -16.5
+     - -30.0
+     - +10.1
+     - 2 gcell edges
+     - not routed
+     - not recorded
+   * - top global route, new floorplan, cuts 0.15 and 0.10 (top-03)
+     - global route
+     - -115.0
+     - -32,225.7
+     - +2.1
+     - 0
+     - not routed
+     - not recorded
+   * - top detailed route, notch obstructions cut back (top-04)
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+   * - top final, extracted, before the ECO (top-05)
+     - final
+     - -82.4
+     - -40,283.3
+     - +6.9
+     - 0
+     - 0
+     - not recorded
+   * - top ECO, two rounds on extracted wires (top-05)
+     - final
+     - -16.2
+     - -1,577.0
+     - +9.9
+     - 0
+     - 0
+     - 9,160 um2 of cells, 66%
+   * - top sign-off timing of that layout (top-05)
+     - sign-off, timing only
+     - -22.8
+     - -7,630
+     - +13.9
+     - 0
+     - 0
+     - not recorded
+   * - top on the routed partition, global route (top-06)
+     - global route
+     - +12.7
+     - 0
+     - +10.2
+     - 0
+     - not routed
+     - not recorded
+   * - top on the routed partition, final (top-06)
+     - final
+     - +18.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,736 um2 of cells, 66%
