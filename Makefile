@@ -199,7 +199,7 @@ include tests/measure.mk
 include model/model.mk
 
 # continuous integration: the function at both levels, both levels placed and held to the
-# floorplan, and early sign-off of each placed level; independent targets, so make -j runs them side by side
+# floorplan, the placed partition proved equal to its RTL, and early sign-off of each placed level; independent targets, so make -j runs them side by side
 CI_DIR = $(BUILD)/ci
 .PHONY: ci ci-function-top ci-function-bank ci-flow ci-early-bank ci-early-top
 ci: ci-function-top ci-function-bank ci-early-bank ci-early-top
@@ -215,6 +215,7 @@ CI_BANK_VIEWS = XBAR_BANK_VIEWS=$(XBAR_BANK_PLACED_VIEWS)
 
 ci-flow:
 	$(MAKE) bank-place
+	$(MAKE) bank-equiv
 	$(MAKE) xbar-place check-floorplan check-floorplan-cases $(CI_BANK_VIEWS)
 
 ci-early-bank: ci-flow
