@@ -14,7 +14,7 @@ Each row is a run that decided something, with its record where it has one. Setu
      - overflow
      - DRC
      - area
-   * - bank placed, current commit
+   * - bank placed, RTL before the lanes were registered
      - 7_detail_place
      - +19.1
      - 0
@@ -53,6 +53,54 @@ Each row is a run that decided something, with its record where it has one. Setu
      - +10.1
      - 3,378 tracks
      - not routed
+     - not recorded
+   * - bank placed, request lanes registered at the pins (bank-03)
+     - 7_detail_place
+     - +21.3
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 61,241 cells, 50.1%
+   * - bank clock tree (bank-03)
+     - 8_clock_tree
+     - -27.9
+     - -774.9
+     - +10.0
+     - not routed
+     - not routed
+     - 52.3%
+   * - bank global route (bank-03)
+     - 9_global_route
+     - -31.0
+     - -921.2
+     - +10.0
+     - 0
+     - not routed
+     - 52.8%
+   * - bank detailed route (bank-03)
+     - 10_detail_route
+     - -9.9
+     - -59.8
+     - +6.6
+     - 0
+     - 0
+     - 52.8%
+   * - bank ECO, final, first sign-off (bank-03)
+     - final
+     - -10.8 (sign-off -11.9)
+     - -63.1 (sign-off -77.5)
+     - +10.1 (sign-off +9.9)
+     - 0
+     - 0
+     - 70,337 cells, 53.0%
+   * - bank ECO with the scan_en tree repaired, not yet streamed (bank-03)
+     - 11_eco
+     - -10.8
+     - not recorded
+     - +10.1
+     - 0
+     - 0
      - not recorded
    * - top placed, read enable from the drain entry (top-01)
      - 7_detail_place
