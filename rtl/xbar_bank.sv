@@ -287,7 +287,6 @@ module xbar_bank
   xbar_bank_return u_return (
     .clk        (clk),
     .rst_n      (rst_n_q),
-    .scan_en    (scan_en),
     .slot_fresh (slot_fresh),
     .slot_done  (slot_done),
     .slot_write (slot_write),

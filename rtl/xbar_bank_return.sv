@@ -5,7 +5,6 @@ module xbar_bank_return
 ) (
   input  logic                                                  clk,
   input  logic                                                  rst_n,
-  input  logic                                                  scan_en,
   input  logic [PORTS-1:0][SLOTS-1:0]                           slot_fresh,
   input  logic [PORTS-1:0][SLOTS-1:0]                           slot_done,
   input  logic [PORTS-1:0][SLOTS-1:0]                           slot_write,
@@ -30,7 +29,6 @@ module xbar_bank_return
     logic [SLOTS-1:0]            pick;
     logic                        any_done;
     logic                        open;
-    logic                        lane_clk;
     logic                        next_write;
     logic [BANK_BITS-1:0]        next_bank;
     logic                        next_shared;
@@ -98,19 +96,16 @@ module xbar_bank_return
       end
     end
 
-    xbar_clock_gate u_lane_gate (
-      .clk        (clk),
-      .enable     (open & any_done),
-      .test_enable(scan_en),
-      .gated_clk  (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      lane_write <= next_write;
-      lane_bank <= next_bank;
-      lane_shared <= next_shared;
-      lane_rob <= next_rob;
-      lane_data <= next_data;
+    // a load enable, not a clock gate: ret_take arrives late in the cycle, and a gate's early
+    // clock and setup time left the take path no room
+    always_ff @(posedge clk) begin
+      if (open && any_done) begin
+        lane_write <= next_write;
+        lane_bank <= next_bank;
+        lane_shared <= next_shared;
+        lane_rob <= next_rob;
+        lane_data <= next_data;
+      end
     end
 
     assign ret_write[p] = lane_write;
