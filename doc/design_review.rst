@@ -86,3 +86,8 @@ The plan was checked against the requirements before design work by working conc
      - serious
      - Fixed in the RTL. Every request lane now lands in a register at the partition's pins, and the slot is written a cycle later, so the load decode and the gate enables start from a flop. The uncontended read takes 9 cycles (bound 11), and the credit loop 8, for which the shared slots went from 3 to 4 a port. The clock tree stage also copies each gate for every group of at most 16 registers within 50 um, which alone had brought the miss from 119 ps to about 11 ps.
      - clock tree stage of the partition (runs, bank-01), ``+test=latency``, ``+test=workload``
+   * - 16
+     - The partition's sign-off missed setup by 11.9 ps on the take path. ``ret_take`` enabled the return lane's clock gate, whose copies are clocked 105 ps before the lane registers and need 65 ps of setup, out of the 0.31 ns that the take path leaves inside the partition.
+     - serious
+     - Fixed in the RTL. The return lane registers load through an enable at their own clock, so the path ends at a register's setup check. Placed at the slow corner the partition then has 25.3 ps to spare. The routed layout and its sign-off have not been rerun on this RTL.
+     - partition sign-off, setup in ``func`` at the slow corner
