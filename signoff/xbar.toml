@@ -37,10 +37,10 @@ model = ["models/fakeram_256x128.sv"]
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank0/scan_in" = 0, "u_bank1/scan_in" = 0, "u_bank2/scan_in" = 0, "u_bank3/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "spine flops are swapped to scan flops after the floorplan and stitched after global placement, each clk chain through one partition's chain"
+reason = "spine flops are swapped to scan flops after the floorplan and stitched after global placement, each clk chain through one partition's chain; each partition's scan_in, tied off in synthesis, then comes from a spine flop and is read only in shift"
 
 # the weight registers are 4 bits wide; Interface, section APB registers: bits 31:4 read as 0 and are ignored on a write
 [[allow]]
