@@ -33,9 +33,16 @@ foreach {setup hold} $before {
     incr misses
   }
 }
+# slew and capacitance with the scan_en case lifted, since the clock tree stage adds gate copies
+# on that net after placement buffered it
+unset_case_analysis [get_ports scan_en]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_case_analysis 0 [get_ports scan_en]
+
 set report [open $reports/11_eco.txt w]
 puts $report [format "before: setup and hold at %s: %s" $corners [lmap slack $before {format %.1f $slack}]]
-if {$misses == 0} {
+puts $report "before: $electrical slew and capacitance violations"
+if {$misses == 0 && $electrical == 0} {
   puts $report "no repair needed"
   close $report
   write_db $::env(BANK_DIR)/11_eco.odb
