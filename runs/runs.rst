@@ -182,3 +182,11 @@ Each row is a run that decided something, with its record where it has one. Setu
      - 0
      - 0
      - 8,736 um2 of cells, 66%
+   * - bank routed, return lanes on a load enable (bank-04)
+     - final
+     - +10.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 71,427 cells, 53.4%
