@@ -1,18 +1,18 @@
 Integration
 ===========
 
-The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 340 x 496 um less a notch of 136 x 124 um at its lower-right corner. The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The outline is the plan's first figure and is fixed when the RTL is frozen. The Plan, section Floorplan, gives its derivation.
+The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 451.44 x 494.64 um less a notch of 190.73 x 123.66 um at its lower-right corner, as routed (runs, top-06). The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The plan's first figure was 340 x 496 um; the partition came out of synthesis wider (189.65 um against 135 um), and the outline follows from it by the derivation in Plan, section Floorplan. It is fixed when the RTL is frozen.
 
 .. table:: Outline, with the origin at the lower-left corner
 
-   ==========  ==========  ==========
-   region      x (um)      y (um)
-   ==========  ==========  ==========
-   bounding    0 to 340    0 to 496
-   notch       204 to 340  0 to 124
-   ==========  ==========  ==========
+   ==========  ================  ==========
+   region      x (um)            y (um)
+   ==========  ================  ==========
+   bounding    0 to 451.44       0 to 494.64
+   notch       260.71 to 451.44  0 to 123.66
+   ==========  ================  ==========
 
-The abstract view is the 340 x 496 um rectangle with its obstructions over the L only, so the notch stays open to the parent's cells and wiring.
+The abstract view is the bounding rectangle with its obstructions over the L only, so the notch stays open to the parent's cells and wiring.
 
 Pins
 ----
