@@ -321,7 +321,7 @@ Units
 Partition
 ~~~~~~~~~
 
-``xbar_bank`` contains ``u_unit0`` to ``u_unit3`` (``xbar_bank_unit``, one bank each), each with ``u_ram`` (``xbar_bank_ram``) around ``u_macro``. A beat from a lane is written into any free slot of the kind that the station spent, and the station guarantees that one is free. Each bank keeps, for each port, a queue of slot numbers in issue order, and its arbiter serves the oldest slot of the port that it grants, so one port's beats to one bank are served in issue order. All outputs come straight from flops. Every input lands in a flop after a little decode, except ``ret_take``, which gates the return lane's load. Vectors are packed with the port index as the major index (``[5:0][127:0]``).
+``xbar_bank`` contains ``u_unit0`` to ``u_unit3`` (``xbar_bank_unit``, one bank each), each with ``u_ram`` (``xbar_bank_ram``) around ``u_macro``. Every request lane lands in a register at the partition's pins, and a cycle later the beat is written into any free slot of the kind that the station spent, which the station guarantees to be free. Each bank keeps, for each port, a queue of slot numbers in issue order, and its arbiter serves the oldest slot of the port that it grants, so one port's beats to one bank are served in issue order. All outputs come straight from flops. Every input lands in a flop, the request lanes and weights with no logic before it, except ``ret_take``, which enables the return lane's load in the same cycle. Vectors are packed with the port index as the major index (``[5:0][127:0]``).
 
 =========================  =========  =======  ====================================================================================================
 port                       direction  width    description
