@@ -190,3 +190,11 @@ Each row is a run that decided something, with its record where it has one. Setu
      - 0
      - 0
      - 71,427 cells, 53.4%
+   * - top routed on the second partition's views (top-07)
+     - final
+     - +18.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - not recorded
