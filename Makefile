@@ -173,7 +173,7 @@ bank-early: $(BANK_DIR)/7_detail_place.def
 # the whole sign-off of the routed partition, one whole run on the machine at a time
 BANK_SIGNOFF_DIR = $(BUILD)/signoff/xbar_bank
 bank-signoff: $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
-	flock /tmp/xbar-signoff.lock signoff run signoff/xbar_bank.toml -j $(THREADS) --out $(BANK_SIGNOFF_DIR)
+	flock /tmp/xbar-signoff.lock signoff run signoff/xbar_bank.toml -j $(THREADS) --record --out $(BANK_SIGNOFF_DIR)
 
 # equivalence of the last placed netlist with the RTL, in functional mode with scan_out left out
 include tools/equiv.mk

@@ -39,6 +39,7 @@ foreach bterm [$block getBTerms] {
 set cell_area [expr {$cell_area + $ports * double([$buffer getWidth]) * [$buffer getHeight] / $dbu / $dbu}]
 
 # outline: the height holds two macros stacked, the width gives the target utilization
+# once the cells have grown by routing
 foreach library [$db getLibs] {
   set site [$library findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -47,7 +48,7 @@ foreach library [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-set core_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
+set core_width [expr {($cell_area + $macro_area) * $routed_growth / $target_utilization / $core_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -1,5 +1,8 @@
 # floorplan
 set target_utilization 0.48
+# routed cell area over the floorplan's estimate: clock gate copies, hold buffers and repair
+# (run bank-04: 53.4% routed on an outline sized for 48%)
+set routed_growth 1.11
 set die_height 176.04
 set core_margin 1.08
 set channel_width 10.8
