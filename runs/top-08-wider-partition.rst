@@ -1,0 +1,31 @@
+Top routed on the wider partition
+=================================
+
+The top was built again from synthesis on the views of the partition whose outline is sized for 48% after routing (runs, bank-05), with the RTL of ``b7c8518``. The partition is 20.9 um wider, so the die grows from 451.44 to 493.24 um across, and the notch from 190.73 to 211.63 um, at the same height of 494.64 um. The spine stays 69.98 um wide, and the column gaps (5.92 um) and the DRAM channel (11.76 um) keep their widths.
+
+Global routing left one track over capacity on one edge, which the detailed route cleared. Timing on the rerouted global wires was the worst of the run, -95.2 ps at the slow corner, all of it from ``host_rsp_ready`` into the output queue of the host station:
+
+::
+
+   515.00 1280.16 v input external delay
+   ...
+   -95.25   slack (VIOLATED)    u_host.u_output.entry[1][77]$_DFFE_PP_/D
+
+The path crosses four hold buffers, and its capture register is clocked 80 ps ahead of the mean arrival (765 ps) from which the input's delay counts. The detailed route and two ECO rounds then brought setup to +3.5 ps. This path has the least margin of the top and has failed a sign-off before (runs, top-07).
+
+Figures
+-------
+
+Flow timing, estimated wires up to the global route and extracted after it.
+
+==========================  ==============  ===============  ===============  ==========
+stage                       setup WNS (ps)  setup TNS (ps)   hold WNS (ps)    markers
+==========================  ==============  ===============  ===============  ==========
+clock tree                  +0.8            0                +10.0
+global route                -31.6           -9,937           +10.2
+global route, rerouted      -95.2           -27,903          +1.1
+detailed route              -16.9           -1,620           +9.7             0
+ECO, two rounds             +3.5            0                +9.7             0
+==========================  ==============  ===============  ===============  ==========
+
+The final layout has 69,077 cells, none SLVT. The partitions' internal paths are timed only by their Liberty views here, and their paths to the SRAMs rest on typical-only macro views and are estimates. Flat timing across both levels and the sign-off runs are recorded separately.
