@@ -81,7 +81,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The first plan estimated a partition at about 29,000 cells with 54 slots, against the requirement's estimate of 21,000. About 9,300 of them are flops: the slots, six return lane registers of 140 bits, and the arbiters' deficits, pointers and slot queues. The other cells are the slots' input decode and enables, a select of write data and row in front of each SRAM, the first return stage's select for each port, and hold buffers on the SRAM inputs. The 12 slots added by the sizing model bring about 1,760 flops and widen the SRAM select from 18 to 30 inputs (six ports with five slots each) and the return select from 9 to 11, which raises the estimate to about 35,000 cells. The first synthesis gives the real count, and the floorplan is set again from it. The first synthesis of the partition, with 66 slots, gave 43,080 cells, 11,977 of them flops, and the placed partition held 50,752 cells with taps, port and repair buffers in 170.75 x 176.04 um. With 72 slots and the input registers it placed 61,875 cells in 189.65 x 176.04 um at 50.3%, and routed 71,427 (runs, bank-04). The spine's synthesis gave 39,873 cells, against the plan's 17,000, most of them in the six stations (about 5,000 each). The specification's limits plan 42,000 cells for a partition and 32,000 for the spine, and the netlists of the first routes at both levels passed the sign-off command's size check, which allows 1.5 times that. The specification's limits plan 42,000 cells for a partition and allow a synthesized netlist 1.5 times that.
+The first plan estimated a partition at about 29,000 cells with 54 slots, against the requirement's estimate of 21,000. About 9,300 of them are flops: the slots, six return lane registers of 140 bits, and the arbiters' deficits, pointers and slot queues. The other cells are the slots' input decode and enables, a select of write data and row in front of each SRAM, the first return stage's select for each port, and hold buffers on the SRAM inputs. The 12 slots added by the sizing model bring about 1,760 flops and widen the SRAM select from 18 to 30 inputs (six ports with five slots each) and the return select from 9 to 11, which raises the estimate to about 35,000 cells. The first synthesis gives the real count, and the floorplan is set again from it. The first synthesis of the partition, with 66 slots, gave 43,080 cells, 11,977 of them flops, and the placed partition held 50,752 cells with taps, port and repair buffers in 170.75 x 176.04 um. With 72 slots and the input registers it placed 61,875 cells in 189.65 x 176.04 um at 50.3%, and routed 71,427 (runs, bank-04). Clock-gate copies, hold buffers and repair added 11% to the cell area after placement, which took the routed utilization to 53.4%. The floorplan now sizes the outline for 48% after that growth, and the partition is 210.55 x 176.04 um, with 72,613 cells routed at 48.3% (runs, bank-05). The spine's synthesis gave 39,873 cells, against the plan's 17,000, most of them in the six stations (about 5,000 each). The specification's limits plan 42,000 cells for a partition and 32,000 for the spine, and the netlists of the first routes at both levels passed the sign-off command's size check, which allows 1.5 times that. The specification's limits plan 42,000 cells for a partition and allow a synthesized netlist 1.5 times that.
 
 ===========  =======================  ===============  ===================  ===============  ===================
 item         area each                count, 54 slots  area, 54 slots       count, 66 slots  area, 66 slots
@@ -105,7 +105,7 @@ The partitions stand in two columns of two, as mirrored pairs on either side of 
 
 Below the hub the spine carries the request and take lanes of the four ports that sit in the band, about 1,200 wires. A 70 um spine has 1,458 tracks on M5 and 1,093 on M7, so these wires take about 47% of them and leave the rest to the stations' own wiring and the repeaters. The width of the die is 2 x 135 + 70 = 340 um.
 
-The column gap and the DRAM channel are fixed before the height. Three quarters of the height hold the DRAM channel, two partitions and the gap, 12 + 176 + 6 + 176 = 370 um, with 2 um to the top edge. So 0.75 H = 372 um, and H = 496 um. The notch is 0.40 x 340 = 136 um wide and 0.25 x 496 = 124 um high, and the die is 340 x 496 um less the notch, about 151,800 um\ :sup:`2`. The table gives these first numbers, with the origin at the lower-left corner. With the 148 um partitions that 66 slots need, the same derivation gives a die of about 366 x 496 um with a notch of about 146 x 124 um. First synthesis corrects the cell counts, and the outline is set from them before it is frozen.
+The column gap and the DRAM channel are fixed before the height. Three quarters of the height hold the DRAM channel, two partitions and the gap, 12 + 176 + 6 + 176 = 370 um, with 2 um to the top edge. So 0.75 H = 372 um, and H = 496 um. The notch is 0.40 x 340 = 136 um wide and 0.25 x 496 = 124 um high, and the die is 340 x 496 um less the notch, about 151,800 um\ :sup:`2`. The table gives these first numbers, with the origin at the lower-left corner. With the 148 um partitions that 66 slots need, the same derivation gives a die of about 366 x 496 um with a notch of about 146 x 124 um. First synthesis corrects the cell counts, and the outline is set from them before it is frozen. With the partition at 210.55 um the die is 493.24 x 494.64 um less a notch of 211.63 x 123.66 um (runs, top-08).
 
 ================================================  ====================  ==========
 region                                            x (um)                y (um)
@@ -129,6 +129,20 @@ Channels
 The DRAM channel, 12 um between the notch's top edge and ``u_bank3``, carries the 294 DRAM port signals (154 in, 140 out) from their pins to the DRAM station. In 12 um, M4 offers 250 tracks and M6 offers 187, so the wires take 67% of the 437 tracks.
 
 The column gap, 6 um between the two partitions of a column, carries no bus, since every partition pin is on the spine edge. It holds the 2 um halos of both partitions and 2 um between them, and its 218 tracks on M4 and M6 stay free. Both channels are within the specification's 12 um for plain channels between partitions.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``b7c8518``. A later change to it needs a reason from a report, a review or a failing test, named in its commit. The outline follows from the frozen RTL at 48% utilization of the partition after routing.
+
+=========  ================================================  ================================================
+level      outline (um)                                      utilization, routed
+=========  ================================================  ================================================
+partition  210.55 x 176.04, core 208.39 x 173.88             48.3% of the core (cells, taps and macros)
+top        493.24 x 494.64 less a notch of 211.63 x 123.66   set by the partitions and the notch
+=========  ================================================  ================================================
+
+The partition's figure is from runs, bank-05, and the top's from runs, top-08.
 
 Bus plan
 --------
@@ -253,16 +267,16 @@ Partition ports
 
 The partition's budgets are set as input and output delays in its constraints. "Outside" is the part of the 0.938 ns period that lies outside the partition, and "inside" what is left to the partition after the 28 ps setup uncertainty.
 
-================================  =========  ================  ================
-ports                             direction  outside (ns)      inside (ns)
-================================  =========  ================  ================
-``req_*``, ``weight``, ``rst_n``  in         0.55              0.36
-``ret_*``                         out        0.61              0.30
-``ret_take``                      in         0.60              0.31
-``scan_in``, ``scan_out``         in, out    4.0 in ``shift``  6.0 in ``shift``
-================================  =========  ================  ================
+================================  =========  ================  ================  ============================================
+ports                             direction  outside (ns)      inside (ns)       outside, flat, worst pin (ns)
+================================  =========  ================  ================  ============================================
+``req_*``, ``weight``, ``rst_n``  in         0.55              0.36              0.572 (``req_data``), 0.556 (``req_write``)
+``ret_*``                         out        0.61              0.30              0.673 (``ret_valid``), 0.660 (``ret_data``)
+``ret_take``                      in         0.60              0.31              within budget
+``scan_in``, ``scan_out``         in, out    4.0 in ``shift``  6.0 in ``shift``  within budget
+================================  =========  ================  ================  ============================================
 
-Every lane runs from a flop in the hub to a flop in the partition, or back, except the take path. The take path leaves the return lane register, passes the hub's round robin and comes back as ``ret_take`` to gate the same register's load, all in one cycle. Its split is 0.30 ns in the partition to its pins, 0.30 ns in the hub from ``ret_valid`` at the pins to ``ret_take`` at the pins, and 0.31 ns in the partition to the register, which with the uncertainty makes up the period. ``scan_en`` is held by case analysis and has no budget. Flat timing of both levels with extracted parasitics is the final check of every split.
+Every lane runs from a flop in the hub to a flop in the partition, or back, except the take path. The take path leaves the return lane register, passes the hub's round robin and comes back as ``ret_take`` to gate the same register's load, all in one cycle. Its split is 0.30 ns in the partition to its pins, 0.30 ns in the hub from ``ret_valid`` at the pins to ``ret_take`` at the pins, and 0.31 ns in the partition to the register, which with the uncertainty makes up the period. ``scan_en`` is held by case analysis and has no budget. Flat timing of both levels with extracted parasitics is the final check of every split. On the routed pair of runs bank-05 and top-08, flat timing met setup by 27.4 ps and hold by 3.5 ps, but ``req_data``, ``req_write`` and every return group except ``ret_bank`` cross the partition's pins later than their budgets allow, and the minimum outside delays of ``ret_data`` and ``scan_out`` are -12.0 and -1.7 ps against a floor of 0. The figures are in runs/flat-timing-2.txt. The budgets are to be set again from these paths.
 
 IR drop
 ~~~~~~~

@@ -198,3 +198,35 @@ Each row is a run that decided something, with its record where it has one. Setu
      - 0
      - 0
      - not recorded
+   * - bank, outline sized for 48% after routing (bank-05)
+     - final
+     - +7.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 72,613 cells, 48.3%
+   * - top on the wider partition, rerouted global wires (top-08)
+     - global route
+     - -95.2
+     - -27,903
+     - +1.1
+     - 1 track
+     - not routed
+     - not recorded
+   * - top on the wider partition, ECO, two rounds (top-08)
+     - final
+     - +3.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 69,077 cells
+   * - flat, bank-05 in top-08 (runs/flat-timing-2.txt)
+     - flat timing, func
+     - +27.4
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - not recorded
