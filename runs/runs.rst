@@ -227,6 +227,6 @@ Each row is a run that decided something, with its record where it has one. Setu
      - +27.4
      - 0
      - +3.5
-     - 0
-     - 0
-     - not recorded
+     - as routed
+     - as routed
+     - as routed
