@@ -222,7 +222,15 @@ Each row is a run that decided something, with its record where it has one. Setu
      - 0
      - 0
      - 69,077 cells
-   * - flat, bank-05 in top-08 (runs/flat-timing-2.txt)
+   * - top-08 with the hold buffer trim and a third ECO round
+     - final
+     - +9.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - not recorded
+   * - flat, bank-05 in top-08 before the trim (runs/flat-timing-2.txt)
      - flat timing, func
      - +27.4
      - 0
