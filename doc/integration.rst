@@ -1,15 +1,15 @@
 Integration
 ===========
 
-The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 451.44 x 494.64 um less a notch of 190.73 x 123.66 um at its lower-right corner, as routed (runs, top-06). The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The plan's first figure was 340 x 496 um; the partition came out of synthesis wider (189.65 um against 135 um), and the outline follows from it by the derivation in Plan, section Floorplan. It is fixed when the RTL is frozen.
+The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 493.24 x 494.64 um less a notch of 211.63 x 123.66 um at its lower-right corner, as routed (runs, top-08). The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The plan's first figure was 340 x 496 um. The partition came out of synthesis wider than planned and is sized for 48% utilization after routing (210.55 um against 135 um), and the outline follows from it by the derivation in Plan, section Floorplan. It is fixed with the RTL, which is frozen at commit ``b7c8518``.
 
 .. table:: Outline, with the origin at the lower-left corner
 
    ==========  ================  ==========
    region      x (um)            y (um)
    ==========  ================  ==========
-   bounding    0 to 451.44       0 to 494.64
-   notch       260.71 to 451.44  0 to 123.66
+   bounding    0 to 493.24       0 to 494.64
+   notch       281.61 to 493.24  0 to 123.66
    ==========  ================  ==========
 
 The abstract view is the bounding rectangle with its obstructions over the L only, so the notch stays open to the parent's cells and wiring.
@@ -53,12 +53,12 @@ Scan
 
 ``scan_en`` is 0 in functional operation and 1 to shift every chain. Scan is full, with five chains and no compression.
 
-======  ============  =================================  ===========================================================================================
+======  ============  =================================  =============================================================================================================
 chain   clock         ports                              contents
-======  ============  =================================  ===========================================================================================
-0 to 3  ``clk``       ``scan_in[k]`` to ``scan_out[k]``  chain k through partition ``u_bankK`` and a quarter of the spine, about 11,000 flops in the plan's estimate
+======  ============  =================================  =============================================================================================================
+0 to 3  ``clk``       ``scan_in[k]`` to ``scan_out[k]``  chain k through partition ``u_bankK`` and a quarter of the spine, 16,616 or 16,617 flops, 14,137 of them in the partition
 4       ``apb_pclk``  ``scan_in[4]`` to ``scan_out[4]``  the APB registers and the other ``apb_pclk`` flops
-======  ============  =================================  ===========================================================================================
+======  ============  =================================  =============================================================================================================
 
 Power
 -----

@@ -81,7 +81,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The first plan estimated a partition at about 29,000 cells with 54 slots, against the requirement's estimate of 21,000. About 9,300 of them are flops: the slots, six return lane registers of 140 bits, and the arbiters' deficits, pointers and slot queues. The other cells are the slots' input decode and enables, a select of write data and row in front of each SRAM, the first return stage's select for each port, and hold buffers on the SRAM inputs. The 12 slots added by the sizing model bring about 1,760 flops and widen the SRAM select from 18 to 30 inputs (six ports with five slots each) and the return select from 9 to 11, which raises the estimate to about 35,000 cells. The first synthesis gives the real count, and the floorplan is set again from it. The first synthesis of the partition, with 66 slots, gave 43,080 cells, 11,977 of them flops, and the placed partition held 50,752 cells with taps, port and repair buffers in 170.75 x 176.04 um. With 72 slots and the input registers it placed 61,875 cells in 189.65 x 176.04 um at 50.3%, and routed 71,427 (runs, bank-04). Clock-gate copies, hold buffers and repair added 11% to the cell area after placement, which took the routed utilization to 53.4%. The floorplan now sizes the outline for 48% after that growth, and the partition is 210.55 x 176.04 um, with 72,613 cells routed at 48.3% (runs, bank-05). The spine's synthesis gave 39,873 cells, against the plan's 17,000, most of them in the six stations (about 5,000 each). The specification's limits plan 42,000 cells for a partition and 32,000 for the spine, and the netlists of the first routes at both levels passed the sign-off command's size check, which allows 1.5 times that. The specification's limits plan 42,000 cells for a partition and allow a synthesized netlist 1.5 times that.
+The first plan estimated a partition at about 29,000 cells with 54 slots, against the requirement's estimate of 21,000. About 9,300 of them are flops: the slots, six return lane registers of 140 bits, and the arbiters' deficits, pointers and slot queues. The other cells are the slots' input decode and enables, a select of write data and row in front of each SRAM, the first return stage's select for each port, and hold buffers on the SRAM inputs. The 12 slots added by the sizing model bring about 1,760 flops and widen the SRAM select from 18 to 30 inputs (six ports with five slots each) and the return select from 9 to 11, which raises the estimate to about 35,000 cells. The first synthesis gives the real count, and the floorplan is set again from it. The first synthesis of the partition, with 66 slots, gave 43,080 cells, 11,977 of them flops, and the placed partition held 50,752 cells with taps, port and repair buffers in 170.75 x 176.04 um. With 72 slots and the input registers it placed 61,875 cells in 189.65 x 176.04 um at 50.3%, and routed 71,427 (runs, bank-04). Clock-gate copies, hold buffers and repair added 11% to the cell area after placement, which took the routed utilization to 53.4%. The floorplan now sizes the outline for 48% after that growth, and the partition is 210.55 x 176.04 um, with 72,613 cells routed at 48.3% (runs, bank-05). The spine's synthesis gave 39,873 cells, against the plan's 17,000, most of them in the six stations (about 5,000 each). The specification's limits plan 42,000 cells for a partition and 32,000 for the spine, and the netlists of the first routes at both levels passed the sign-off command's size check, which allows 1.5 times that.
 
 ===========  =======================  ===============  ===================  ===============  ===================
 item         area each                count, 54 slots  area, 54 slots       count, 66 slots  area, 66 slots
