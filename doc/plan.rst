@@ -147,7 +147,7 @@ The partition's figure is from runs, bank-05, and the top's from runs, top-08.
 Bus plan
 --------
 
-Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at about every 100 um inserted at placement. Lengths are the plan's estimates from the first floorplan, measured from the launching flop to the capturing one. The budget is the part of the 0.938 ns cycle given to the wire and its repeaters. Placed timing at the slow corner checks every row.
+Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at about every 100 um inserted at placement. Lengths are the plan's estimates from the first floorplan, measured from the launching flop to the capturing one. The budget is the part of the 0.938 ns cycle given to the wire and its repeaters. Placed timing at the slow corner checks every row. The last column gives the worst setup slack of each bus on the routed top of run top-08 at the slow corner, with the top's extracted wires and the partitions by their timing views, and the distance from launch to capture where the bus is long. The slack of the lanes into and out of the partitions rests on the partitions' timing views, and the flat figures at their pins are under Budgets.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +160,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - route
      - length (um)
      - budget
+     - measured, top-08
    * - request lanes, host and CPU, station to hub
      - 150 a port
      - hub lane register
@@ -168,6 +169,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine
      - 160
      - 0.45 ns, with 0.40 ns for the station's issue logic
+     - +330.7 ps (host), +339.6 ps (CPU)
    * - request lanes, NAND and LDPC, station to hub
      - 150 a port
      - hub lane register
@@ -176,6 +178,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - band, then spine
      - 230 to 300
      - 0.45 ns, with 0.40 ns for the station's issue logic
+     - +294.6 to +315.5 ps
    * - request lane, DRAM, station to hub
      - 150
      - hub lane register
@@ -184,6 +187,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine
      - 210
      - 0.45 ns, with 0.40 ns for the station's issue logic
+     - +348.1 ps
    * - hub to the four partitions
      - 148 a port and partition, 888 a partition
      - hub lane register, then the slot
@@ -192,6 +196,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine, to the spine edge
      - 40 to 140
      - 0.55 ns outside the partition
+     - +75.5 ps over 317 um
    * - return lanes, partition to hub
      - 140 a port, 840 a partition
      - return lane register, then the take register
@@ -200,6 +205,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine
      - 40 to 140
      - 0.61 ns outside the partition
+     - +43.2 ps over 282 um
    * - take path, ``ret_valid`` to the hub and ``ret_take`` back
      - 6 each way a partition
      - none, the path returns to the return lane register in the same cycle
@@ -208,6 +214,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine, at the inner end of the pins
      - about 50 each way
      - 0.30 ns in the hub, between the partition's pins
+     - +138.5 ps
    * - take register to station
      - 142 a port
      - hub take register
@@ -216,6 +223,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine, and the band for four ports
      - 160 to 300
      - 0.45 ns, with 0.40 ns for the station's reorder write or bypass
+     - +90.5 ps (NAND0, 292 um) to +186.8 ps (CPU)
    * - weights, weight copy to the partitions
      - 24
      - weight copy register
@@ -224,6 +232,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine
      - 40 to 140
      - 0.55 ns outside the partition
+     - +159.7 ps over 203 um
    * - weight load, APB registers to the weight copy and back
      - 27
      - synchronizer at the receiving end
@@ -232,6 +241,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - band, then spine
      - about 400
      - the specification's crossing bound of 0.938 ns
+     - not measured by this table
    * - reset pipelines, reset block to each unit
      - 12
      - two stages, then the unit's own register
@@ -240,6 +250,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - band, then spine
      - up to 550 in three hops
      - one cycle a hop, 0.55 ns outside the partition
+     - +333.2 ps into the partitions
    * - APB, pins to the APB registers
      - 81
      - pin flops
@@ -248,6 +259,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - band
      - under 50
      - 4.5 ns outside the pins
+     - not measured by this table
    * - DRAM port, pins to the DRAM station
      - 294
      - pin flops
@@ -256,6 +268,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - DRAM channel
      - about 40
      - 0.330 ns outside the pins
+     - +75.4 ps in, +231.0 ps out
 
 The 12 reset pipelines go to the six stations, the four partitions, the hub and the weight copy. The placer spreads each pipeline's stages along its route.
 
