@@ -147,7 +147,7 @@ The partition's figure is from runs, bank-05, and the top's from runs, top-08.
 Bus plan
 --------
 
-Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at about every 100 um inserted at placement. Lengths are the plan's estimates from the first floorplan, measured from the launching flop to the capturing one. The budget is the part of the 0.938 ns cycle given to the wire and its repeaters. Placed timing at the slow corner checks every row. The last column gives the worst setup slack of each bus on the routed top of run top-08 at the slow corner, with the top's extracted wires and the partitions by their timing views, and the distance from launch to capture where the bus is long. The slack of the lanes into and out of the partitions rests on the partitions' timing views, and the flat figures at their pins are under Budgets.
+Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at about every 100 um inserted at placement. Lengths are the plan's estimates from the first floorplan, measured from the launching flop to the capturing one. The budget is the part of the 0.938 ns cycle given to the wire and its repeaters. Placed timing at the slow corner checks every row. The last column gives the worst setup slack of each bus on the routed top of run top-08 at the slow corner (runs/buses-1.txt, ``make measure-buses``), with the top's extracted wires and the partitions by their timing views, and the distance from launch to capture where the bus is long. The slack of the lanes into and out of the partitions rests on the partitions' timing views, and the flat figures at their pins are under Budgets.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +268,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - DRAM channel
      - about 40
      - 0.330 ns outside the pins
-     - +75.4 ps in, +231.0 ps out
+     - +50.5 ps in, +221.7 ps out
 
 The 12 reset pipelines go to the six stations, the four partitions, the hub and the weight copy. The placer spreads each pipeline's stages along its route.
 

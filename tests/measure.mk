@@ -11,7 +11,7 @@ MEASURE_INPUTS ?= routed
 MEASURE_RUN = $(MEASURE_DIR)/$(MEASURE_INPUTS)
 MEASURE_IN = $(MEASURE_RUN)/inputs
 
-.PHONY: measure flat-timing measure-targets measure-latency measure-cases measure-inputs
+.PHONY: measure flat-timing measure-targets measure-latency measure-cases measure-inputs measure-buses
 
 measure: flat-timing measure-targets measure-latency
 
@@ -165,3 +165,13 @@ measure-cases: measure-inputs $(MEASURE_CELLS)
 	  > $(MEASURE_CASES_DIR)/latency.log 2>&1; status=$$?; \
 	$(call expect_failure,latency,^uncontended read latency +[0-9]+ to 12 cycles +at most 11 +FAIL$$,$(MEASURE_CASES_DIR)); \
 	exit $$result
+
+# worst slack of each spine bus on the routed top alone, a report for the plan's bus table
+
+measure-buses: $(XBAR_DIR)/final.odb
+	@mkdir -p $(MEASURE_RUN)/buses
+	@BUS_DB=$(XBAR_DIR)/final.odb BUS_SPEF=$(XBAR_DIR)/final.spef SIGNOFF_MODE=func \
+	  $(MEASURE_TIMER) -log $(MEASURE_RUN)/buses/timer.log tests/bus_slack.tcl > /dev/null 2>&1 \
+	  || { echo "FAIL buses: the timer stopped"; tail -3 $(MEASURE_RUN)/buses/timer.log; exit 1; }
+	@sed -n '/^bus /,$$p' $(MEASURE_RUN)/buses/timer.log | grep -v '^\[' > $(MEASURE_RUN)/buses/report.txt
+	@cat $(MEASURE_RUN)/buses/report.txt; ! grep -q '^FAIL' $(MEASURE_RUN)/buses/report.txt
