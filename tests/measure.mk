@@ -13,7 +13,7 @@ MEASURE_IN = $(MEASURE_RUN)/inputs
 
 .PHONY: measure flat-timing measure-targets measure-latency measure-cases measure-inputs measure-buses
 
-measure: flat-timing measure-targets measure-latency
+measure: flat-timing measure-targets measure-latency measure-buses
 
 # inputs
 
