@@ -1,3 +1,4 @@
+import os
 import sys
 
 import pya
@@ -6,7 +7,10 @@ import pya
 technology = pya.Technology()
 technology.load(layers)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# The LEF paths are made absolute: the reader takes a relative one from the DEF's folder
+# and, not finding it there, places the partitions as empty cells without their size,
+# so that every mirrored one lands off its place with only a warning.
+options.lefdef_config.lef_files = [os.path.abspath(name) for name in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
