@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something, with its record where it has one. Setup is at the slow corner and hold at the fast one, on estimated wires up to the global route and on extracted wires after it. Area is the utilization of the core by cells, taps and macros. Figures that time paths into or out of the bank macros rest on their typical-only views and are estimates.
+Each row is a run that decided something, with its record where it has one. Setup is at the slow corner and hold at the fast one, on estimated wires up to the global route and on extracted wires after it. Area is the utilization of the core by cells, taps and macros. runs/signoff.csv is written by the sign-off command itself (``--record``, in ``make bank-signoff`` and ``make xbar-signoff``) from each whole run that reaches its verdict, and runs/signoff-runs.rst records the whole runs. Figures that time paths into or out of the bank macros rest on their typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +238,11 @@ Each row is a run that decided something, with its record where it has one. Setu
      - as routed
      - as routed
      - as routed
+   * - bank whole sign-off on bank-05 (runs/bank-signoff-3.txt)
+     - SIGNOFF PASS
+     - +6.1
+     - 0
+     - +9.6
+     - as routed
+     - 0 counted in 80 windows
+     - 48.3%

@@ -1,0 +1,56 @@
+Whole sign-off runs
+===================
+
+Every run below is ``signoff run`` on the whole configuration of its level, in both modes, at the slow and fast corners with the sign-off command's own extraction. Only one of them reached a verdict at each level, and the others are kept here because they changed the pending list or the way the runs are made.
+
+Partition
+---------
+
+The first whole run on the layout of run bank-04 was stopped after its structure checks when the outline was sized again for 48% (runs, bank-05).
+
+The first run on the layout of run bank-05 was stopped during its port audit, after 61 minutes, to start again with a corrected pending list. Every check it had judged passed, but each of gatesim, power, ir and drc failed on its pending row alone:
+
+::
+
+   FAIL  gatesim      24 of 25 items passed, 2483 s
+           fail pending/*: nothing fails under the pending row xbar_bank:gatesim: remove the row
+   FAIL  drc          3 of 9 items passed, 2769 s
+           fail pending/rule/M4.W.5: nothing fails under the pending row xbar_bank:drc:rule/M4.W.5: remove the row
+
+The rows dated from the run on the first route that had been cut off before its verdict. Its DRC markers (M4.W.5, M5.W.5, GCUT.AUX.1, M2.A.1, V1.M2.EN.2 and M3.A.1) stand in this run's windows too but were not counted. To find out what they are, the kit's deck was run on 8 um clips of the full GDS, each centred on one of 24 sampled markers. Of those, the 18 markers of the six rules above were absent with their full surroundings. At the M4.W.5 marker looked at in detail, the wire that an M4 via pad belongs to ended 3 nm outside the window's edge and was left out of the window, so the pad stood alone and read 40 nm wide. The 6 markers of M4.S.3 and M4.S.4 were present in the clips too, at the M4 pads of the power grid's M2 to M5 via stacks beside signal wire ends. The drc check passed with them present, and its note counts such markers among the rules that stock blocks break too.
+
+The whole run after it passed (runs/bank-signoff-3.txt):
+
+::
+
+   PASS  slack        36 of 36 items passed, 1945 s
+   PASS  drc          3 of 3 items passed, 3459 s
+           note: the deck ran on 80 of the die's 396 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 3645 s
+   SIGNOFF PASS xbar_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are the first rows of runs/signoff.csv: setup slack +6.1 ps and hold slack +9.6 ps over 60,806 timed ends, 56.7 mW, and a core of 36,234 um\ :sup:`2`.
+
+Top
+---
+
+The first whole run on the layout of run top-08 was started while the partition's run was in its port audit. Twenty-one minutes in, with equiv, crossings, coverage, bench and gatesim passed, the kernel stopped it for lack of memory: the sign-off command's own process held 25 GB, and with the partition's run and a testbench build beside it the machine's 47 GB ran out. Whole runs are made one at a time since (``flock`` in the make targets).
+
+The second run, alone on the machine, failed lvs 38 minutes in, after mutants, gatesim, equiv, crossings, bench and coverage had passed:
+
+::
+
+   FAIL  lvs          1 of 3 items passed, 2294 s
+           fail gds/cells: 6 cells differ between the GDS and the database: u_bank1 (xbar_bank) is not at its place in the GDS, ...
+
+In the GDS the three mirrored partitions stood at their DEF locations without the shift that the mirroring needs, half outside the die (u_bank2 from y = -40.6 to 135.4 um). The GDS merge had given the layout reader the partition's abstract by a relative path, which the reader takes from the DEF's folder. Not finding it there, it read the partition as an empty cell with no size and placed it without the shift, with only a warning. The top's GDS script now makes every LEF path absolute, and all four partitions stand on their outlines. The run was stopped there and started again on the new GDS.
+
+The third run, on the corrected GDS, was started at 18:58 with the machine to itself. When this record was written it had passed lock, design, size, structure, bench, coverage, equiv, placement, crossings, gatesim, mutants, rtl and lvs:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1401 s
+   PASS  rtl          6 of 6 items passed, 1418 s
+   PASS  lvs          7 of 7 items passed, 3836 s
+
+and was running its timing, drc, power and audit checks. Its mutants caught 26 of 30 over all modules and 19 of 20 in control logic.
