@@ -246,3 +246,11 @@ Each row is a run that decided something, with its record where it has one. Setu
      - as routed
      - 0 counted in 80 windows
      - 48.3%
+   * - top whole sign-off on top-08, stopped before its verdict (runs/top-signoff-2.txt)
+     - sign-off, through corners
+     - -5.7
+     - -105.5
+     - met
+     - as routed
+     - not reached
+     - not recorded

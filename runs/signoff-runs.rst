@@ -45,12 +45,13 @@ The second run, alone on the machine, failed lvs 38 minutes in, after mutants, g
 
 In the GDS the three mirrored partitions stood at their DEF locations without the shift that the mirroring needs, half outside the die (u_bank2 from y = -40.6 to 135.4 um). The GDS merge had given the layout reader the partition's abstract by a relative path, which the reader takes from the DEF's folder. Not finding it there, it read the partition as an empty cell with no size and placed it without the shift, with only a warning. The top's GDS script now makes every LEF path absolute, and all four partitions stand on their outlines. The run was stopped there and started again on the new GDS.
 
-The third run, on the corrected GDS, was started at 18:58 with the machine to itself. When this record was written it had passed lock, design, size, structure, bench, coverage, equiv, placement, crossings, gatesim, mutants, rtl and lvs:
+The third run, on the corrected GDS, was started at 18:58 with the machine to itself. When this record was written, 113 minutes in, it had passed lock, design, size, structure, bench, coverage, equiv, placement, crossings, gatesim, mutants, rtl, lvs, grid, parasitics and corners, and failed two checks:
 
 ::
 
-   PASS  mutants      2 of 2 items passed, 1401 s
-   PASS  rtl          6 of 6 items passed, 1418 s
-   PASS  lvs          7 of 7 items passed, 3836 s
+   FAIL  electrical   12 of 13 items passed, 6311 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: cpu_req_valid, nand0_req_valid
+   FAIL  slack        35 of 36 items passed, 6315 s
+           fail setup/func/SS: -0.005662 ns (at least 0), host_req_data[85] to u_host.u_issue.head[85]$_DFF_P_/D; 56 of 24649 endpoints miss, by 0.1055 ns in all
 
-and was running its timing, drc, power and audit checks. Its mutants caught 26 of 30 over all modules and 19 of 20 in control logic.
+The flow had read +9.4 ps of setup on its own extraction, so the station's issue head from its input pins reads about 15 ps worse at sign-off. In the routed netlist ``cpu_req_valid`` goes straight into an AND3. The likely cause is the ECO's hold buffer trim (runs, top-08), which can take out a hold buffer that repair had left as the port's only buffer. The trim must skip buffers driven by a port. Neither fix has been run. The run was still in its DRC windows (215 of 500 done) and had its power, drop and audit checks to come when the session ended, which stopped it without a verdict. Its mutants caught 26 of 30 over all modules and 19 of 20 in control logic.
