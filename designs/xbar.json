@@ -61,12 +61,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,bank_slots",
       "+test=ordering",
       "+test=weights",
       "+test=backpressure",
-      "+test=full",
-      "+test=wrap",
+      "+test=full,return_age",
+      "+test=wrap,return_take",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_pulse",

@@ -47,12 +47,12 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,bank_slots",
       "+test=ordering",
       "+test=weights",
       "+test=backpressure",
-      "+test=full",
-      "+test=wrap",
+      "+test=full,return_age",
+      "+test=wrap,return_take",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_pulse",

@@ -401,6 +401,11 @@ run                     stimulus and check
 ``+test=core_reset``    core reset alone in mid-traffic with write bursts cut part way, two APB writes during the reset, and an access in the first cycle after it ends
 ``+test=apb_reset``     APB reset alone in mid-traffic after an odd number of writes, a check of the grant ratios, and an APB access in the first cycle after it ends
 ``+test=reset_pulse``   core reset pulses of one cycle and of the minimum width in mid-traffic on every port
+``+test=bank_slots``    each port alone at each bank, moving exactly 6 beats in 8 cycles with its six slots there
+``+test=return_age``    one port at weight 15 against 1 on two partitions, so that its beats finish several at once in each, and every one comes back
+``+test=return_take``   two held ports that keep two return lanes full, with reads to a third partition, at 0.95 beats a cycle or more
 ======================  ===================================================================================================================================================================================================
+
+A run may name several tests separated by commas, which follow each other in one simulation, so that the sign-off command's limit of twelve runs holds every test: ``+test=latency,bank_slots``, ``+test=full,return_age`` and ``+test=wrap,return_take``.
 
 Besides the testbench, a four-state simulation checks that no control output is unknown after reset without any APB write, a scan shift simulation passes a pattern through every chain, and equivalence checking proves each netlist equal to the RTL. The sign-off command checks timing in both modes at the slow and fast corners with extracted parasitics and 5% OCV, and a script of the project's own checks flat timing across both levels.

@@ -6,6 +6,7 @@ module xbar_tb;
   localparam int ONE_BANK = 1;
   localparam int WINDOW = 2;
   localparam int ROWS = 3;
+  localparam int BANK_SET = 4;
 
   // grants that a port's count in a share window may be off by
   localparam real GRANT_SLACK = 1.0;
@@ -170,6 +171,7 @@ module xbar_tb;
   real share_error_max;
   real grant_error_max;
   bit apb_background;
+  bit preloaded;
   int unsigned state;
 
   function automatic void fail(string text);
@@ -208,6 +210,7 @@ module xbar_tb;
 
   initial begin
     int seed;
+    string name;
     period_ns = 0.938;
     apb_period_ns = 10.0;
     test = "random";
@@ -225,6 +228,8 @@ module xbar_tb;
     share_error_max = 0.0;
     grant_error_max = 0.0;
     apb_background = 0;
+    preloaded = 0;
+    name = "";
     weights_changed = 0;
     hot_since = 0;
     for (int p = 0; p < 6; p++) weights[p] = 1;
@@ -246,7 +251,22 @@ module xbar_tb;
 
     $display("test %s, clk period %0.3f ns, seed %0d", test, period_ns, seed);
     start();
-    case (test)
+    // a run may list several tests, which follow each other in one simulation
+    foreach (test[i])
+      if (test[i] == ",") begin
+        run_test(name);
+        name = "";
+      end else begin
+        name = {name, string'(test[i])};
+      end
+    run_test(name);
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    int errors_before;
+    errors_before = errors + model.errors + apb.errors;
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "ordering": test_ordering();
@@ -258,10 +278,13 @@ module xbar_tb;
       "apb_reset": test_apb_reset();
       "reset_pulse": test_reset_pulse();
       "random": test_random();
-      default: fail($sformatf("unknown test %s", test));
+      "return_age": test_return_age();
+      "return_take": test_return_take();
+      "bank_slots": test_bank_slots();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+    $display("test %s %s", name, errors + model.errors + apb.errors == errors_before ? "passed" : "failed");
+  endtask
 
   // A run ends on its cycle limit, and also when returns stop for 4,000
   // cycles while anything is outstanding.
@@ -425,6 +448,7 @@ module xbar_tb;
   task automatic preload();
     for (int block = 0; block < 512; block++) traffic.push_write(block % 6, 12'(block * 8), 8);
     drain(8000);
+    preloaded = 1;
   endtask
 
   // apb
@@ -983,6 +1007,136 @@ module xbar_tb;
     drain(6000);
     tick(200);
     $display("%0d apb accesses alongside", apb.transfers);
+  endtask
+
+  // One port at a time weighs 15 against 1 on the banks of partitions part
+  // and part + 1, with a beat of each two-beat transfer in each. Its beats
+  // finish in runs, several at once in a partition, in slots loaded in a
+  // random order, and each return lane must still send every one of them.
+  task automatic test_return_age();
+    int list [6];
+    if (!preloaded) preload();
+    for (int heavy = 0; heavy < 6; heavy++) begin
+      for (int p = 0; p < 6; p++) list[p] = p == heavy ? 15 : 1;
+      set_weight_list(list);
+      tick(130);
+      for (int part = 0; part < 4; part++) begin
+        for (int p = 0; p < 6; p++) begin
+          set_random(p, 50, 1, 1, BANK_SET, 0, 100);
+          traffic.row_base[p] = 40 * p;
+          traffic.row_count[p] = 40;
+          traffic.bank_set[p] = (16'h1111 << part) | (16'h1111 << ((part + 1) % 4));
+        end
+        traffic.len_min[heavy] = 2;
+        traffic.len_max[heavy] = 2;
+        traffic.bank_set[heavy] = 16'h1111 << part;
+        tick(240);
+      end
+    end
+    drain(3000);
+    set_weights(1, 1, 1, 1, 1, 1);
+    for (int p = 0; p < 6; p++) traffic.bank_set[p] = 16'hffff;
+  endtask
+
+  // Two ports at a time weigh 1 against 15. The held ports send two-beat
+  // reads, one beat in partition part + 2 and one in part + 3, first to two
+  // banks in each that the other four keep busy, so that they wait in every
+  // slot they have there. When the others stop, each held port finishes
+  // about two beats a cycle, and its further reads, now spread over both
+  // partitions, keep both of its return lanes there full. A one-beat read to
+  // partition part every 40 cycles then finds the other two lanes always
+  // waiting. The hub must still take every partition in turn, so the held
+  // port, alone on its banks by then, keeps moving a beat a cycle.
+  task automatic test_return_take();
+    int list [6];
+    logic [15:0] lanes;
+    logic [15:0] starts;
+    logic [15:0] busy;
+    longint release_edge;
+    real rate;
+    real worst;
+    if (!preloaded) preload();
+    worst = 1.0e9;
+    for (int pair = 0; pair < 3; pair++) begin
+      for (int p = 0; p < 6; p++) list[p] = p / 2 == pair ? 1 : 15;
+      set_weight_list(list);
+      tick(130);
+      for (int part = 0; part < 4; part++) begin
+        lanes = 16'h1111 << ((part + 2) % 4);
+        starts = lanes & 16'h00ff;
+        busy = starts | {starts[14:0], starts[15]};
+        for (int p = 0; p < 6; p++) begin
+          set_random(p, 100, 1, 1, BANK_SET, 0, 100);
+          traffic.row_base[p] = 40 * p;
+          traffic.row_count[p] = 40;
+          traffic.bank_set[p] = busy;
+          if (p / 2 == pair) begin
+            traffic.len_min[p] = 2;
+            traffic.len_max[p] = 2;
+            traffic.bank_set[p] = starts;
+          end
+        end
+        tick(150);
+        for (int p = 0; p < 6; p++)
+          if (p / 2 != pair) traffic.mode[p] = IDLE;
+          else traffic.bank_set[p] = lanes;
+        release_edge = model.cycle;
+        model.open_window(release_edge + 30, release_edge + 230);
+        for (int step = 0; step < 4; step++) begin
+          tick(40);
+          for (int p = 2 * pair; p < 2 * pair + 2; p++)
+            traffic.push_read(p, {8'(40 * p + pick(0, 39)), 4'(part + 4 * pick(0, 3))}, 1);
+        end
+        tick(72);
+        for (int p = 2 * pair; p < 2 * pair + 2; p++) begin
+          rate = model.window_rate(p);
+          $display("return_take: port %0d with lanes %0d and %0d full, %0.3f beats a cycle", p, (part + 2) % 4,
+                   (part + 3) % 4, rate);
+          if (rate < worst) worst = rate;
+          if (rate < 0.95) fail($sformatf("port %0d moved only %0.3f beats a cycle with return lanes %0d and %0d full", p,
+                                          rate, (part + 2) % 4, (part + 3) % 4));
+        end
+      end
+    end
+    drain(3000);
+    set_weights(1, 1, 1, 1, 1, 1);
+    for (int p = 0; p < 6; p++) traffic.bank_set[p] = 16'hffff;
+    $display("FIGURE return_take_beats_min %0.4f", worst);
+  endtask
+
+  // A port alone at a bank fills its two slots there and its four shared
+  // ones, each free again 8 cycles after its grant, so it moves 6 beats in
+  // 8 cycles, never more. Six ports at a time on banks of their own, until
+  // every port has had every bank.
+  task automatic test_bank_slots();
+    int bank [6];
+    longint from_edge;
+    real rate;
+    real low;
+    real high;
+    if (!preloaded) preload();
+    low = 1.0e9;
+    high = 0.0;
+    for (int round = 0; round < 16; round++) begin
+      for (int p = 0; p < 6; p++) begin
+        bank[p] = (round + 3 * p) % 16;
+        set_random(p, 50, 1, 1, ONE_BANK, 0, 100);
+        traffic.bank[p] = bank[p];
+      end
+      from_edge = model.cycle + 60;
+      model.open_window(from_edge, from_edge + 160);
+      tick(230);
+      for (int p = 0; p < 6; p++) begin
+        rate = model.window_rate(p);
+        if (rate < low) low = rate;
+        if (rate > high) high = rate;
+        if (rate < 0.74 || rate > 0.76)
+          fail($sformatf("port %0d alone at bank %0d moved %0.3f beats a cycle, not 6 in 8", p, bank[p], rate));
+      end
+    end
+    drain(2000);
+    $display("FIGURE bank_slots_beats_min %0.4f", low);
+    $display("FIGURE bank_slots_beats_max %0.4f", high);
   endtask
 
 endmodule

@@ -16,6 +16,7 @@ module xbar_traffic (
   localparam int ONE_BANK = 1;
   localparam int WINDOW = 2;
   localparam int ROWS = 3;
+  localparam int BANK_SET = 4;
 
   typedef struct packed {
     logic write;
@@ -40,6 +41,7 @@ module xbar_traffic (
   int row_base [6];
   int row_count [6];
   int bank_count [6];
+  logic [15:0] bank_set [6];
   int gap_percent [6];
   int ready_percent [6];
 
@@ -89,6 +91,7 @@ module xbar_traffic (
       row_base[p] = 0;
       row_count[p] = 256;
       bank_count[p] = 1;
+      bank_set[p] = 16'hffff;
       gap_percent[p] = 0;
       ready_percent[p] = 100;
       have_current[p] = 0;
@@ -137,11 +140,24 @@ module xbar_traffic (
     return b;
   endfunction
 
+  // a bank drawn evenly from the set, on the port's rows
+  function automatic logic [3:0] pick_bank(int p);
+    int chosen;
+    chosen = pick(0, $countones(bank_set[p]) - 1);
+    for (int b = 0; b < 16; b++)
+      if (bank_set[p][b]) begin
+        if (chosen == 0) return 4'(b);
+        chosen--;
+      end
+    return 4'(bank[p]);
+  endfunction
+
   function automatic logic [11:0] pick_address(int p);
     case (address_kind[p])
       ONE_BANK: return {8'(random_word()), 4'(bank[p])};
       WINDOW: return 12'(base[p] + pick(0, span[p] - 1));
       ROWS: return {8'(row_base[p] + pick(0, row_count[p] - 1)), 4'(bank[p] + 4 * pick(0, bank_count[p] - 1))};
+      BANK_SET: return {8'(row_base[p] + pick(0, row_count[p] - 1)), pick_bank(p)};
       default: return 12'(random_word());
     endcase
   endfunction
