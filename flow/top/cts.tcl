@@ -112,8 +112,8 @@ detailed_placement -max_displacement $detail_max_displacement
 
 # port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $::env(XBAR_SDC)
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_constraints
 estimate_parasitics -placement
 report_stage 8_cts_before_repair
 

@@ -13,6 +13,24 @@ unset_case_analysis [get_ports scan_en]
 set_max_fanout $max_fanout [current_design]
 buffer_ports
 repair_design
+
+# Setup repair after the tree took the buffers off some input ports, which
+# must meet a buffer first. The port nets are kept as they are from here on.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports -filter "direction != inout"] {
+  if {[get_full_name $port] in $clock_ports} {
+    continue
+  }
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $detail_max_displacement
 check_placement

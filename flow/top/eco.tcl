@@ -17,6 +17,8 @@ set eco_hold_margin 3
 proc repair_round {round} {
   global rules reports setup_margin eco_hold_margin detail_max_displacement signal_layers
   extract_parasitics -for_timing -ext_model_file $rules
+  read_constraints
+  extract_parasitics -for_timing -ext_model_file $rules
   report_stage 11_eco_before_$round
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
@@ -84,6 +86,8 @@ proc hold_buffers_to_trim {} {
 }
 
 extract_parasitics -for_timing -ext_model_file $rules
+read_constraints
+extract_parasitics -for_timing -ext_model_file $rules
 set trimmed [hold_buffers_to_trim]
 puts "hold buffers trimmed: [llength $trimmed] ($trimmed)"
 if {[llength $trimmed] > 0} {
@@ -95,6 +99,8 @@ if {[llength $trimmed] > 0} {
   repair_round 3
 }
 
+extract_parasitics -for_timing -ext_model_file $rules
+read_constraints
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage 11_eco
 

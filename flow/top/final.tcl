@@ -17,6 +17,10 @@ write_spef $final.spef
 foreach corner $corners {
   read_spef -corner $corner $final.spef
 }
+read_constraints
+foreach corner $corners {
+  read_spef -corner $corner $final.spef
+}
 report_stage final
 
 # The platform leaves M8 and M9 without resistance, which stops the drop analysis.

@@ -15,6 +15,8 @@ global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 
 # repair on the routes, with the same free scan_en as after the tree
 estimate_parasitics -global_routing
+read_constraints
+estimate_parasitics -global_routing
 report_stage 9_global_route_before_repair
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
@@ -29,6 +31,8 @@ global_route -end_incremental -congestion_report_file $reports/9_congestion_afte
 # The new buffers push lanes in the crowded spine onto detours, which cost the
 # hub's lanes up to 60 ps in the first run, so setup is repaired once more on
 # the final routes.
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 report_stage 9_global_route_rerouted
 global_route -start_incremental

@@ -34,10 +34,16 @@ if {$previous eq "1_synth.v"} {
 
 # Behind the clock tree the SDC takes its port budgets from the mean arrival
 # at the registers, which it measures only once the tree is declared built.
-read_sdc $::env(XBAR_SDC)
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+# The reference register that it picks then depends on the clock wires, so a
+# stage behind the tree reads the SDC again once its parasitics are in, and
+# once more the parasitics, since a load set after them is timed wrongly.
+proc read_constraints {} {
+  read_sdc $::env(XBAR_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
+read_constraints
 source $::env(RC_TCL)
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_CELLS)]
 
