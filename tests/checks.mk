@@ -16,8 +16,8 @@ endef
 
 # scan shift
 
-# the newer of the stitched and the placed database of a level
-latest_stitch = $(firstword $(shell ls -t $(1)/7_detail_place.odb $(1)/6_scan_stitch.odb 2>/dev/null))
+# the newest of the stitched, the placed and the routed database of a level
+latest_stitch = $(firstword $(shell ls -t $(1)/final.odb $(1)/7_detail_place.odb $(1)/6_scan_stitch.odb 2>/dev/null))
 SCAN_BANK_DB ?= $(call latest_stitch,$(BANK_DIR))
 SCAN_XBAR_DB ?= $(call latest_stitch,$(XBAR_DIR))
 SCAN_DB_xbar_bank = $(SCAN_BANK_DB)
@@ -29,7 +29,7 @@ SCAN_MACROS = models/fakeram_256x128.sv models/fakeregfile_128x64.sv
 # written from a copy, which is renewed only when its source has changed.
 $(SCAN_DIR)/xbar_bank.odb $(SCAN_DIR)/xbar.odb: $(SCAN_DIR)/%.odb: FORCE
 	@mkdir -p $(@D)
-	@if [ -z "$(SCAN_DB_$*)" ]; then echo "FAIL $*: no stitched or placed database"; exit 1; fi
+	@if [ -z "$(SCAN_DB_$*)" ]; then echo "FAIL $*: no stitched, placed or routed database"; exit 1; fi
 	@cmp -s $(SCAN_DB_$*) $@ || { cp $(SCAN_DB_$*) $@.tmp && mv $@.tmp $@ && echo "$*: netlist from $(SCAN_DB_$*)"; }
 
 $(SCAN_DIR)/%.v: $(SCAN_DIR)/%.odb tests/scan_netlist.tcl
