@@ -30,9 +30,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name banks -macro -cells $bank_master -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
-# reorder macros: M4 supply pins meet the core's M5 straps
-define_pdn_grid -name robs -macro -cells $rob_master -voltage_domains CORE -halo $macro_halo
+# Reorder macros: the M4 supply pins meet M5 straps of their own, five to
+# each pitch of the core's, since through the one core strap that crossed
+# each macro the supplies dropped 2.6% at its pins. Without a halo the core's
+# straps run up to the macro, so the rails beside it keep their vias.
+define_pdn_grid -name robs -macro -cells $rob_master -voltage_domains CORE -halo 0
+add_pdn_stripe -grid robs -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid robs -layers {M4 M5}
+add_pdn_connect -grid robs -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
