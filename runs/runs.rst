@@ -254,3 +254,35 @@ Each row is a run that decided something, with its record where it has one. Setu
      - as routed
      - not reached
      - not recorded
+   * - top-09, port reference read on the wires, port nets kept (runs/top-09-port-reference.rst)
+     - final
+     - +10.0
+     - 0
+     - +9.8
+     - 4 tracks at global route
+     - 0
+     - 68,648 cells, 0% SLVT
+   * - sign-off slack and electrical alone on top-09 (runs/top-09-port-reference.rst)
+     - sign-off, --only slack,electrical
+     - +1.4
+     - 0
+     - +9.8
+     - as routed
+     - not run
+     - as routed
+   * - top whole sign-off on top-09 (runs/top-signoff-3.txt)
+     - SIGNOFF FAIL: ir, levels
+     - +1.4
+     - 0
+     - +9.8
+     - as routed
+     - passed in 500 of 2,500 windows
+     - 8,865.6 um2 of cells in a core of 138,155 um2
+   * - top-10, the reorder macros' own M5 straps (runs/top-10-rob-grid.rst)
+     - final
+     - +10.9
+     - 0
+     - +9.9
+     - 6 tracks at global route
+     - 0
+     - not recorded

@@ -55,3 +55,20 @@ The third run, on the corrected GDS, was started at 18:58 with the machine to it
            fail setup/func/SS: -0.005662 ns (at least 0), host_req_data[85] to u_host.u_issue.head[85]$_DFF_P_/D; 56 of 24649 endpoints miss, by 0.1055 ns in all
 
 The flow had read +9.4 ps of setup on its own extraction, so the station's issue head from its input pins reads about 15 ps worse at sign-off. In the routed netlist ``cpu_req_valid`` goes straight into an AND3. The likely cause is the ECO's hold buffer trim (runs, top-08), which can take out a hold buffer that repair had left as the port's only buffer. The trim must skip buffers driven by a port. Neither fix has been run. The run was still in its DRC windows (215 of 500 done) and had its power, drop and audit checks to come when the session ended, which stopped it without a verdict. Its mutants caught 26 of 30 over all modules and 19 of 20 in control logic.
+
+Both misses had other causes than the ones first given, and both were mended in the flow (runs/top-09-port-reference.rst). The trim was not the cause of the bare ports.
+
+The fourth run, on the layout of run top-09 and with the testbench's new directed tests, was the first whole run of the top to reach its verdict, in 89 minutes with the machine to itself but for a CI run beside it (runs/top-signoff-3.txt):
+
+::
+
+   PASS  electrical   13 of 13 items passed, 3096 s
+   PASS  slack        36 of 36 items passed, 3097 s
+   FAIL  ir           0 of 2 items passed, 4958 s
+           fail drop/VDD: 2.0676 % (at most 2), 14.5 mV at u_ldpc.u_rob_ram1.u_macro (259.99, 18.056)
+           fail drop/VSS: 2.5993 % (at most 2), 18.2 mV at u_dram.u_rob_ram0.u_macro (276.35, 17.672)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail xbar_bank: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL xbar (not signed off): 27 passed; failed: ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup was +1.4 ps and hold +9.8 ps, over 51,000 timed ends. The mutants caught 28 of 30 over all modules and 19 of 20 in control logic. The twelve highest drops all stood at the reorder macros' supply pins, while no standard cell dropped more than 7.9 mV (1.1%), so the macros' grid is the cause (runs/top-10-rob-grid.rst). The levels check failed because the partition's passing run had been made on another machine, whose build folder went with it. The partition was built again here from the same commit, with the same flow figures, but the check reads the partition's own run under build/signoff, so the partition's whole run was made again on this build. Its figures are the top's rows of runs/signoff.csv.
