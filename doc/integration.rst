@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 493.24 x 494.64 um less a notch of 211.63 x 123.66 um at its lower-right corner, as routed (runs, top-08). The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The plan's first figure was 340 x 496 um. The partition came out of synthesis wider than planned and is sized for 48% utilization after routing (210.55 um against 135 um), and the outline follows from it by the derivation in Plan, section Floorplan. It is fixed with the RTL, which is frozen at commit ``b7c8518``.
+The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 493.24 x 494.64 um less a notch of 211.63 x 123.66 um at its lower-right corner, as routed (runs, top-10). The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The plan's first figure was 340 x 496 um. The partition came out of synthesis wider than planned and is sized for 48% utilization after routing (210.55 um against 135 um), and the outline follows from it by the derivation in Plan, section Floorplan. It is fixed with the RTL, which is frozen at commit ``b7c8518``.
 
 .. table:: Outline, with the origin at the lower-left corner
 
@@ -63,7 +63,7 @@ chain   clock         ports                              contents
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its straps run on M8 (horizontal) and M9 (vertical) over the whole L, at a pitch of 21.6 um in the first grid, and the parent connects to the M9 straps. The specification's static drop limit of 3% per rail is taken inside the block, 1% in the partitions and 2% at the top, measured from the straps, so the parent's own drop to the straps must be budgeted on top of it. At full rate the 28 macros are counted at 110 mW (16 bank macros at 5 mW and 12 reorder macros at 2.5 mW). The power of the cells comes from the activity of the testbench's workload run.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its straps run on M8 (horizontal) and M9 (vertical) over the whole L, at a pitch of 10.8 um, and the parent connects to the M9 straps. The specification's static drop limit of 3% per rail is taken inside the block, 1% in the partitions and 2% at the top, measured from the straps, so the parent's own drop to the straps must be budgeted on top of it. At full rate the 28 macros are counted at 110 mW (16 bank macros at 5 mW and 12 reorder macros at 2.5 mW). The power of the cells comes from the activity of the testbench's workload run.
 
 Views
 -----

@@ -294,7 +294,7 @@ Every lane runs from a flop in the hub to a flop in the partition, or back, exce
 IR drop
 ~~~~~~~
 
-The static drop limit of 3% per rail is shared, 1% in a partition and 2% at the top, because the two levels' drops add along the path from the top's straps to a partition's cells. Bank macros count 5 mW each and reorder macros 2.5 mW each, at full rate. The sign-off check adds these to the macros' own Liberty power, so its figure is an upper bound.
+The static drop limit of 3% per rail is shared, 1% in a partition and 2% at the top, because the two levels' drops add along the path from the top's straps to a partition's cells. Bank macros count 5 mW each and reorder macros 2.5 mW each, at full rate. The sign-off check adds these to the macros' own Liberty power, so its figure is an upper bound. Each reorder macro has M5 straps of its own over its M4 supply bars, eight of each net at a pitch of 1.08 um, because through the one strap of the core's 5.4 um pitch that crossed it the drop at its pins was 2.6% (runs, top-10).
 
 Layers and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

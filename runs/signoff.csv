@@ -31,6 +31,8 @@ xbar,synth_cells,39873
 xbar,timed_endpoints,51000
 xbar,wire_length_um,1.20304e+06
 xbar_bank,bench_backpressure_others_gbps_min,17.058
+xbar_bank,bench_bank_slots_beats_max,0.75
+xbar_bank,bench_bank_slots_beats_min,0.75
 xbar_bank,bench_cycles,20304
 xbar_bank,bench_port_beats_min,0.9981
 xbar_bank,bench_port_gbps_min,17.025
@@ -43,6 +45,7 @@ xbar_bank,bench_read_latency_max,9
 xbar_bank,bench_read_latency_min,9
 xbar_bank,bench_reset_exit_max,22
 xbar_bank,bench_reset_exit_min,22
+xbar_bank,bench_return_take_beats_min,0.995
 xbar_bank,bench_weight_grant_error_max,0
 xbar_bank,bench_weight_share_error_max,0
 xbar_bank,cell_area_um2,11758.3
