@@ -142,12 +142,12 @@ partition  210.55 x 176.04, core 208.39 x 173.88             48.3% of the core (
 top        493.24 x 494.64 less a notch of 211.63 x 123.66   set by the partitions and the notch
 =========  ================================================  ================================================
 
-The partition's figure is from runs, bank-05, and the top's from runs, top-08.
+The partition's figure is from runs, bank-05, and the top's from runs, top-10.
 
 Bus plan
 --------
 
-Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at about every 100 um inserted at placement. Lengths are the plan's estimates from the first floorplan, measured from the launching flop to the capturing one. The budget is the part of the 0.938 ns cycle given to the wire and its repeaters. Placed timing at the slow corner checks every row. The last column gives the worst setup slack of each bus on the routed top of run top-08 at the slow corner (runs/buses-1.txt, ``make measure-buses``), with the top's extracted wires and the partitions by their timing views, and the distance from launch to capture where the bus is long. The slack of the lanes into and out of the partitions rests on the partitions' timing views, and the flat figures at their pins are under Budgets.
+Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at about every 100 um inserted at placement. Lengths are the plan's estimates from the first floorplan, measured from the launching flop to the capturing one. The budget is the part of the 0.938 ns cycle given to the wire and its repeaters. Placed timing at the slow corner checks every row. The last column gives the worst setup slack of each bus on the routed top of run top-10 at the slow corner (runs/buses-2.txt, ``make measure-buses``), with the top's extracted wires and the partitions by their timing views, and the distance from launch to capture where the bus is long. The slack of the lanes into and out of the partitions rests on the partitions' timing views, and the flat figures at their pins are under Budgets.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - route
      - length (um)
      - budget
-     - measured, top-08
+     - measured, top-10
    * - request lanes, host and CPU, station to hub
      - 150 a port
      - hub lane register
@@ -169,7 +169,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine
      - 160
      - 0.45 ns, with 0.40 ns for the station's issue logic
-     - +330.7 ps (host), +339.6 ps (CPU)
+     - +345.3 ps (host), +353.9 ps (CPU)
    * - request lanes, NAND and LDPC, station to hub
      - 150 a port
      - hub lane register
@@ -178,7 +178,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - band, then spine
      - 230 to 300
      - 0.45 ns, with 0.40 ns for the station's issue logic
-     - +294.6 to +315.5 ps
+     - +289.9 to +324.9 ps
    * - request lane, DRAM, station to hub
      - 150
      - hub lane register
@@ -187,7 +187,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine
      - 210
      - 0.45 ns, with 0.40 ns for the station's issue logic
-     - +348.1 ps
+     - +289.0 ps
    * - hub to the four partitions
      - 148 a port and partition, 888 a partition
      - hub lane register, then the slot
@@ -196,7 +196,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine, to the spine edge
      - 40 to 140
      - 0.55 ns outside the partition
-     - +75.5 ps over 317 um
+     - +75.9 ps over 311 um
    * - return lanes, partition to hub
      - 140 a port, 840 a partition
      - return lane register, then the take register
@@ -205,7 +205,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine
      - 40 to 140
      - 0.61 ns outside the partition
-     - +43.2 ps over 282 um
+     - +27.7 ps over 282 um
    * - take path, ``ret_valid`` to the hub and ``ret_take`` back
      - 6 each way a partition
      - none, the path returns to the return lane register in the same cycle
@@ -214,7 +214,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine, at the inner end of the pins
      - about 50 each way
      - 0.30 ns in the hub, between the partition's pins
-     - +138.5 ps
+     - +100.4 ps
    * - take register to station
      - 142 a port
      - hub take register
@@ -223,7 +223,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine, and the band for four ports
      - 160 to 300
      - 0.45 ns, with 0.40 ns for the station's reorder write or bypass
-     - +90.5 ps (NAND0, 292 um) to +186.8 ps (CPU)
+     - +60.8 ps (NAND0, 263 um) to +137.7 ps (DRAM)
    * - weights, weight copy to the partitions
      - 24
      - weight copy register
@@ -232,7 +232,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - spine
      - 40 to 140
      - 0.55 ns outside the partition
-     - +159.7 ps over 203 um
+     - +90.2 ps over 162 um
    * - weight load, APB registers to the weight copy and back
      - 27
      - synchronizer at the receiving end
@@ -250,7 +250,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - band, then spine
      - up to 550 in three hops
      - one cycle a hop, 0.55 ns outside the partition
-     - +333.2 ps into the partitions
+     - +372.1 ps into the partitions
    * - APB, pins to the APB registers
      - 81
      - pin flops
@@ -268,7 +268,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - DRAM channel
      - about 40
      - 0.330 ns outside the pins
-     - +50.5 ps in, +221.7 ps out
+     - +84.6 ps in, +257.6 ps out
 
 The 12 reset pipelines go to the six stations, the four partitions, the hub and the weight copy. The placer spreads each pipeline's stages along its route.
 
@@ -283,13 +283,13 @@ The partition's budgets are set as input and output delays in its constraints. "
 ================================  =========  ================  ================  ============================================
 ports                             direction  outside (ns)      inside (ns)       outside, flat, worst pin (ns)
 ================================  =========  ================  ================  ============================================
-``req_*``, ``weight``, ``rst_n``  in         0.55              0.36              0.572 (``req_data``), 0.556 (``req_write``)
-``ret_*``                         out        0.61              0.30              0.673 (``ret_valid``), 0.660 (``ret_data``)
+``req_*``, ``weight``, ``rst_n``  in         0.55              0.36              0.608 (``req_data``), 0.567 (``req_bank``)
+``ret_*``                         out        0.61              0.30              0.681 (``ret_valid``), 0.629 (``ret_data``)
 ``ret_take``                      in         0.60              0.31              within budget
 ``scan_in``, ``scan_out``         in, out    4.0 in ``shift``  6.0 in ``shift``  within budget
 ================================  =========  ================  ================  ============================================
 
-Every lane runs from a flop in the hub to a flop in the partition, or back, except the take path. The take path leaves the return lane register, passes the hub's round robin and comes back as ``ret_take`` to gate the same register's load, all in one cycle. Its split is 0.30 ns in the partition to its pins, 0.30 ns in the hub from ``ret_valid`` at the pins to ``ret_take`` at the pins, and 0.31 ns in the partition to the register, which with the uncertainty makes up the period. ``scan_en`` is held by case analysis and has no budget. Flat timing of both levels with extracted parasitics is the final check of every split. On the routed pair of runs bank-05 and top-08, flat timing met setup by 27.4 ps and hold by 3.5 ps, but ``req_data``, ``req_write`` and every return group except ``ret_bank`` cross the partition's pins later than their budgets allow, and the minimum outside delays of ``ret_data`` and ``scan_out`` are -12.0 and -1.7 ps against a floor of 0. The figures are in runs/flat-timing-2.txt. The budgets are to be set again from these paths.
+Every lane runs from a flop in the hub to a flop in the partition, or back, except the take path. The take path leaves the return lane register, passes the hub's round robin and comes back as ``ret_take`` to gate the same register's load, all in one cycle. Its split is 0.30 ns in the partition to its pins, 0.30 ns in the hub from ``ret_valid`` at the pins to ``ret_take`` at the pins, and 0.31 ns in the partition to the register, which with the uncertainty makes up the period. ``scan_en`` is held by case analysis and has no budget. Flat timing of both levels with extracted parasitics is the final check of every split. On the routed pair of runs bank-05 and top-10, on the sign-off command's extraction, flat timing met setup by 18.2 ps and hold by 9.6 ps, but ``req_data``, ``req_bank``, ``req_rob``, ``req_row``, ``ret_valid`` and ``ret_data`` cross the partition's pins later than their budgets allow, and the minimum outside delay of ``ret_data`` is -5.1 ps against a floor of 0. The figures are in runs/flat-timing-4.txt. The budgets are to be set again from these paths.
 
 IR drop
 ~~~~~~~

@@ -286,3 +286,27 @@ Each row is a run that decided something, with its record where it has one. Setu
      - 6 tracks at global route
      - 0
      - not recorded
+   * - bank whole sign-off again on this build (runs/bank-signoff-4.txt)
+     - SIGNOFF PASS
+     - +6.1
+     - 0
+     - +9.6
+     - as routed
+     - passed in 80 of 396 windows
+     - 48.3%
+   * - sign-off slack, electrical and ir alone on top-10 (runs/top-10-checks.txt)
+     - sign-off, --only slack,electrical,ir
+     - +6.4
+     - 0
+     - +9.6
+     - as routed
+     - not run
+     - as routed
+   * - flat, bank-05 in top-10 on the sign-off's extraction (runs/flat-timing-4.txt)
+     - flat timing, func
+     - +18.2
+     - 0
+     - +9.6
+     - as routed
+     - as routed
+     - as routed
