@@ -310,3 +310,11 @@ Each row is a run that decided something, with its record where it has one. Setu
      - as routed
      - as routed
      - as routed
+   * - top whole sign-off on top-10 (runs/top-signoff-4.txt)
+     - SIGNOFF PASS
+     - +6.4
+     - 0
+     - +9.6
+     - as routed
+     - passed in 500 of 2,500 windows
+     - 8,720.3 um2 of cells in a core of 138,155 um2

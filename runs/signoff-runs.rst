@@ -72,3 +72,16 @@ The fourth run, on the layout of run top-09 and with the testbench's new directe
    SIGNOFF FAIL xbar (not signed off): 27 passed; failed: ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup was +1.4 ps and hold +9.8 ps, over 51,000 timed ends. The mutants caught 28 of 30 over all modules and 19 of 20 in control logic. The twelve highest drops all stood at the reorder macros' supply pins, while no standard cell dropped more than 7.9 mV (1.1%), so the macros' grid is the cause (runs/top-10-rob-grid.rst). The levels check failed because the partition's passing run had been made on another machine, whose build folder went with it. The partition was built again here from the same commit, with the same flow figures, but the check reads the partition's own run under build/signoff, so the partition's whole run was made again on this build. Its figures are the top's rows of runs/signoff.csv.
+
+The partition's whole run was made again on this build and passed as before, with the same slack, drop and DRC figures (runs/bank-signoff-4.txt). The fifth run of the top, on the layout of run top-10 with the reorder macros' own grid, followed it alone on the machine but for a CI run, and passed every check it judged, in 82 minutes (runs/top-signoff-4.txt):
+
+::
+
+   PASS  slack        36 of 36 items passed, 2258 s
+   PASS  drc          3 of 3 items passed, 4358 s
+           note: the deck ran on 500 of the die's 2500 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 4820 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS xbar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup was +6.4 ps and hold +9.6 ps, the drop 1.36% on VDD at ``rob_clock_buffer_4`` and 1.56% on VSS at the pins of ``u_bank3``, and the mutants caught 28 of 30 over all modules and 19 of 20 in control logic. Its figures replace the top's rows of runs/signoff.csv.

@@ -17,19 +17,19 @@ xbar,bench_reset_exit_min,22
 xbar,bench_return_take_beats_min,0.995
 xbar,bench_weight_grant_error_max,0
 xbar,bench_weight_share_error_max,0
-xbar,cell_area_um2,8865.56
+xbar,cell_area_um2,8720.25
 xbar,core_area_um2,138155
 xbar,die_area_um2,243974
 xbar,excepted_endpoints,116
 xbar,exceptions,9
-xbar,hold_slack_ns,0.009804
+xbar,hold_slack_ns,0.009638
 xbar,max_delays_ns,0.938
 xbar,period_ns,0.938
-xbar,power_mw,141.705
-xbar,setup_slack_ns,0.001351
+xbar,power_mw,368.052
+xbar,setup_slack_ns,0.006415
 xbar,synth_cells,39873
 xbar,timed_endpoints,51000
-xbar,wire_length_um,1.20304e+06
+xbar,wire_length_um,1.20852e+06
 xbar_bank,bench_backpressure_others_gbps_min,17.058
 xbar_bank,bench_bank_slots_beats_max,0.75
 xbar_bank,bench_bank_slots_beats_min,0.75

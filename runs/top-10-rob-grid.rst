@@ -28,3 +28,5 @@ top-10              2.03% (12.8 mV)     1.75% (11.0 mV)     +10.9               
 ==================  ==================  ==================  ==================  ==================  ==========
 
 Against the 0.7 V that the sign-off takes, the flow's 12.8 mV on VDD is 1.8%, and the same analysis run again at 0.7 V read 11.5 mV (1.65%), worst at ``rob_clock_buffer_4`` beside the host station's first reorder macro at the top edge. Global routing left 6 tracks over capacity, against 4 before, and the detailed route cleared them. The extra straps take M5 over the macros from signal wires.
+
+The sign-off's checks alone on top-10 read 1.36% on VDD and 1.22% on VSS (runs/top-10-checks.txt), and its whole run, with the partitions' own power, 1.36% and 1.56%, and passed (runs/top-signoff-4.txt).
