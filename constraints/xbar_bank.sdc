@@ -36,7 +36,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [dict get {
-  func  {request 550 return 610 take 600 scan 550}
+  func  {request 630 return 700 take 600 scan 550}
   shift {request 4000 return 4000 take 4000 scan 4000}
 } $mode]
 
@@ -45,12 +45,13 @@ set request_lanes [get_ports {rst_n weight* req_valid* req_write* req_bank* req_
 set_input_delay {*}$outside -max [dict get $budget request] $request_lanes
 set_input_delay {*}$outside -min 0 $request_lanes
 
-# return lanes to the hub's take register
+# Return lanes to the hub's take register. The hub's register on a return lane is clocked up
+# to 20 ps after the partition's mean, so a lane must hold 20 ps past the edge.
 set return_lanes [get_ports {ret_valid* ret_write* ret_bank* ret_shared* ret_rob* ret_data*}]
 set_output_delay {*}$outside -max [dict get $budget return] $return_lanes
-set_output_delay {*}$outside -min 0 $return_lanes
+set_output_delay {*}$outside -min [dict get {func -20 shift 0} $mode] $return_lanes
 
-# take path: ret_valid is at the pins 0.30 ns after the edge, the hub's round robin answers with
+# take path: ret_valid is at the pins 0.21 ns after the edge, the hub's round robin answers with
 # ret_take by 0.60 ns, and the return lane register loads in the remaining 0.31 ns
 set_input_delay {*}$outside -max [dict get $budget take] [get_ports ret_take*]
 set_input_delay {*}$outside -min 0 [get_ports ret_take*]

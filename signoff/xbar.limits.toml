@@ -82,3 +82,9 @@ min = 17.0
 [[goal]]
 figure = "bench_read_latency_max"
 max = 11
+
+# outline at RTL freeze: two 48% partitions in columns across the spine, the column gap,
+# the DRAM channel and the notch give a bounding box of 493.24 x 494.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 244000

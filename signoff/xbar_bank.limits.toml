@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: 210.55 x 176.04 um holds the routed partition at 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37070

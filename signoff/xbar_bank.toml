@@ -30,7 +30,12 @@ input_ns = [0.0, 0.60]
 [[timing.port]]
 name = ["ret_*"]
 modes = ["func"]
-output_ns = [0.0, 0.61]
+output_ns = [-0.02, 0.70]
+
+[[timing.port]]
+name = ["rst_n", "weight*", "req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.63]
 
 [[timing.port]]
 name = ["*"]

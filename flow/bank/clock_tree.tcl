@@ -96,8 +96,8 @@ clock_tree_synthesis -max_skew $clock_skew -max_slew $clock_slew
 
 # port budgets against the built tree, then setup and hold at both corners
 set ::clock_tree_built 1
-read_sdc $::env(BANK_SDC)
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_constraints
 estimate_parasitics -placement
 set reports $::env(BANK_DIR)/reports
 report_clock_skew -digits 1 > $reports/8_clock_tree_skew.txt
@@ -122,9 +122,8 @@ close $report
 set unrepaired [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
 # SLVT is free from here, where the misses that need it show with the tree in place
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use $::env(SLVT_CELLS)
-repair_timing -setup
+free_slvt
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

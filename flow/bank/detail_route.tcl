@@ -3,7 +3,6 @@ set previous 9_global_route.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/bank/open.tcl
-set_propagated_clock [all_clocks]
 
 set reports $::env(BANK_DIR)/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -28,6 +27,8 @@ close $drc
 # read back from a SPEF.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BANK_DIR)/10_detail_route.spef
+read_spef $::env(BANK_DIR)/10_detail_route.spef
+read_constraints
 read_spef $::env(BANK_DIR)/10_detail_route.spef
 set report [open $reports/10_detail_route.txt w]
 puts $report "router markers: $markers"

@@ -3,9 +3,7 @@ set previous 10_detail_route.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/bank/open.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use $::env(SLVT_CELLS)
+free_slvt
 
 set reports $::env(BANK_DIR)/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,6 +13,8 @@ lassign [split $signal_layers -] bottom top
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $::env(BANK_DIR)/11_eco_before.spef
+read_spef $::env(BANK_DIR)/11_eco_before.spef
+read_constraints
 read_spef $::env(BANK_DIR)/11_eco_before.spef
 
 proc slacks {corners} {
@@ -107,6 +107,8 @@ write_db $::env(BANK_DIR)/11_eco.odb
 
 extract_parasitics -ext_model_file $rules
 write_spef $::env(BANK_DIR)/11_eco.spef
+read_spef $::env(BANK_DIR)/11_eco.spef
+read_constraints
 read_spef $::env(BANK_DIR)/11_eco.spef
 set after [slacks $corners]
 puts $report "[dict size $touched] nets routed again"

@@ -3,7 +3,6 @@ set previous 13_fill.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/bank/open.tcl
-set_propagated_clock [all_clocks]
 
 # database, DEF and netlist go out before extraction, which drops the router's patches
 set views $::env(BANK_DIR)/views
@@ -19,6 +18,8 @@ write_verilog -remove_cells [concat $fill TAPCELL_ASAP7_75t_R] $views/xbar_bank.
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $views/xbar_bank.spef
+read_spef $views/xbar_bank.spef
+read_constraints
 read_spef $views/xbar_bank.spef
 
 # reports

@@ -3,9 +3,7 @@ set previous 8_clock_tree.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/bank/open.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use $::env(SLVT_CELLS)
+free_slvt
 
 # Signals stay on M2 to M6, the partition's top layer; M1 holds the rails and the cells' pins.
 # The route must end without overflow, so a congested placement stops here. The platform's cut
@@ -17,9 +15,11 @@ global_route -congestion_report_file $reports/9_global_route_congestion.rpt -ver
 
 # setup and hold on the global routes at both corners
 estimate_parasitics -global_routing
+read_constraints
+estimate_parasitics -global_routing
 set unrepaired [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_global_route_congestion.rpt

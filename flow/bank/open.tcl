@@ -24,6 +24,24 @@ if {$previous eq "1_synth.v"} {
   read_db $::env(BANK_DIR)/$previous
 }
 
-read_sdc $::env(BANK_SDC)
+# Behind the clock tree the SDC takes its port budgets from the mean arrival at the registers,
+# and the reference register that it picks depends on the clock wires. A stage behind the tree
+# reads the SDC again once its parasitics are in, and then the parasitics once more, since a
+# load set after them is timed wrongly.
+proc read_constraints {} {
+  read_sdc $::env(BANK_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+read_constraints
 source $::env(RC_TCL)
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_CELLS)]
+
+# SLVT is freed behind the tree. The cells barred in every flavour stay barred, except that a
+# scan flop may move to SLVT on a setup miss.
+proc free_slvt {} {
+  unset_dont_use $::env(SLVT_CELLS)
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use SDFH*_ASAP7_75t_SL
+}

@@ -32,6 +32,7 @@ set clock_slew 45
 set gate_cell ICGx1_ASAP7_75t_R
 set gated_sinks 16
 set gated_span 50
+set setup_margin 10
 set hold_margin 10
 set macro_clock_offset 25
 

@@ -10,9 +10,12 @@ read_db $::env(BANK_DIR)/final.odb
 # The SPEF is read again after the constraints, whose loads are timed wrongly until it is.
 # The clock port's driving cell would be counted into every arc of the model,
 # so the views are timed from a copy of the SDC without drivers.
+# The copy is kept beside the logs, out of the views for the parent.
 set views $::env(BANK_DIR)/views
+file mkdir $::env(BANK_DIR)/views_sdc
+set liberty_sdc $::env(BANK_DIR)/views_sdc/xbar_bank_liberty_$corner.sdc
 set source [open $::env(BANK_SDC)]
-set copy [open $views/xbar_bank_$corner.sdc w]
+set copy [open $liberty_sdc w]
 foreach line [split [read $source] \n] {
   if {![string match *set_driving_cell* $line]} {
     puts $copy $line
@@ -22,7 +25,7 @@ close $source
 close $copy
 set ::clock_tree_built 1
 read_spef $views/xbar_bank.spef
-read_sdc $views/xbar_bank_$corner.sdc
+read_sdc $liberty_sdc
 set_propagated_clock [all_clocks]
 read_spef $views/xbar_bank.spef
 
