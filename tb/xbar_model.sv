@@ -16,6 +16,7 @@ module xbar_model (
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int TRANSFER_LIMIT = 32;
   localparam int BEAT_LIMIT = 128;
+  localparam int ROUND_LIMIT = 90;
 
   typedef struct {
     int id;
@@ -88,6 +89,14 @@ module xbar_model (
   int returned [6];
   int completions [6];
 
+  // return age
+  int age_limit;
+  int age_max;
+  int age_test_max;
+  longint last_taken [6];
+  longint ready_low [6];
+  bit age_reported [6];
+
   // previous return channel, for the hold check
   logic [5:0] held;
   logic [127:0] held_data [6];
@@ -121,6 +130,9 @@ module xbar_model (
     window_open = NEVER;
     window_close = NEVER;
     last_return_edge = 0;
+    set_age_round(ROUND_LIMIT);
+    age_max = 0;
+    age_test_max = 0;
     for (int a = 0; a < 4096; a++) history[a] = {};
     for (int p = 0; p < 6; p++) begin
       expected[p] = {};
@@ -139,6 +151,9 @@ module xbar_model (
       completions[p] = 0;
       held_data[p] = '0;
       held_tag[p] = '0;
+      last_taken[p] = 0;
+      ready_low[p] = 0;
+      age_reported[p] = 0;
     end
   end
 
@@ -227,6 +242,51 @@ module xbar_model (
       end
   endfunction
 
+  // Return age. With P_rsp_ready high, a port's next response is due from the
+  // later of its acceptance and the port's previous response. Everything older
+  // has then left, so the beat heads its port's queue at its bank and is
+  // granted within one round of the weights, its partition's return stage
+  // sends it next as the oldest finished beat of the port there, and the hub
+  // takes that lane within four cycles. The limit holds for a round of 90
+  // grants, the most that six four-bit weights allow, and a test may set a
+  // tighter one from the weights in force.
+  function automatic void set_age_round(int round);
+    age_limit = 9 + round + 4;
+  endfunction
+
+  function automatic void clear_age_round();
+    set_age_round(ROUND_LIMIT);
+  endfunction
+
+  function automatic longint due_edge(int p);
+    longint due;
+    due = expected[p][0].accept;
+    if (last_taken[p] > due) due = last_taken[p];
+    if (ready_low[p] > due) due = ready_low[p];
+    return due;
+  endfunction
+
+  function automatic void note_age(int age);
+    if (age > age_max) age_max = age;
+    if (age > age_test_max) age_test_max = age;
+  endfunction
+
+  function automatic void check_age(int p);
+    expect_t e;
+    int age;
+    string kind;
+    if (expected[p].size() == 0 || age_reported[p]) return;
+    e = expected[p][0];
+    age = int'(cycle - due_edge(p));
+    if (age > age_limit) begin
+      age_reported[p] = 1;
+      if (e.write) kind = "completion";
+      else kind = "read beat";
+      fail($sformatf("port %0d %s tag %02h (accepted at %0d) not returned %0d cycles after it was due, limit %0d",
+                     p, kind, e.tag, e.accept, age, age_limit));
+    end
+  endfunction
+
   // returns
 
   function automatic void take_return(int p);
@@ -236,9 +296,12 @@ module xbar_model (
       return;
     end
     e = expected[p][0];
+    note_age(int'(cycle - due_edge(p)));
     expected[p].delete(0);
     returned[p]++;
     last_return_edge = cycle;
+    last_taken[p] = cycle;
+    age_reported[p] = 0;
 
     if (rsp_write[p] !== e.write || rsp_tag[p] !== e.tag || rsp_last[p] !== e.last) begin
       fail($sformatf("port %0d return write %b tag %02h last %b, expected write %b tag %02h last %b",
@@ -343,6 +406,7 @@ module xbar_model (
     quiet_seen = 0;
     for (int p = 0; p < 6; p++) begin
       expected[p].delete();
+      age_reported[p] = 0;
       burst_beats[p] = 0;
       for (int i = 0; i < uncompleted[p].size(); i++) set_done(uncompleted[p][i].id, uncompleted[p][i].addr, cycle, 0);
       uncompleted[p].delete();
@@ -421,6 +485,7 @@ module xbar_model (
             fail($sformatf("port %0d changed its return while stalled", p));
         end
         if (rsp_valid[p] && rsp_ready[p]) take_return(p);
+        if (!rsp_ready[p]) ready_low[p] = cycle;
         held[p] = rsp_valid[p] && !rsp_ready[p];
         held_data[p] = rsp_data[p];
         held_tag[p] = rsp_tag[p];
@@ -432,6 +497,8 @@ module xbar_model (
         if (req_ready[p]) check_ready(p);
         if (req_valid[p] && req_ready[p]) take_request(p);
       end
+
+      for (int p = 0; p < 6; p++) check_age(p);
     end
 
     if (!rst_n && !in_reset) enter_reset();

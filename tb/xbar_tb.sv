@@ -201,6 +201,7 @@ module xbar_tb;
     $display("checked %0d read beats and %0d completions, %0d core resets", model.checked_reads,
              model.checked_completions, model.resets_seen);
     $display("FIGURE cycles %0d", model.cycle);
+    $display("FIGURE return_age_max %0d", model.age_max);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", total);
     $finish;
@@ -216,12 +217,13 @@ module xbar_tb;
     test = "random";
     seed = 1;
     phase_cycles = 4000;
-    cycle_limit = 200000;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("phase_cycles=%d", phase_cycles));
+    cycle_limit = 100000 + 25 * longint'(phase_cycles);
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
     state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (state == 0) state = 1;
     errors = 0;
@@ -266,6 +268,7 @@ module xbar_tb;
   task automatic run_test(string name);
     int errors_before;
     errors_before = errors + model.errors + apb.errors;
+    model.age_test_max = 0;
     case (name)
       "workload": test_workload();
       "latency": test_latency();
@@ -283,6 +286,7 @@ module xbar_tb;
       "bank_slots": test_bank_slots();
       default: fail($sformatf("unknown test %s", name));
     endcase
+    $display("test %s: responses at most %0d cycles after they were due", name, model.age_test_max);
     $display("test %s %s", name, errors + model.errors + apb.errors == errors_before ? "passed" : "failed");
   endtask
 
@@ -538,6 +542,13 @@ module xbar_tb;
     if (worst_grants > GRANT_SLACK) fail($sformatf("grants %s off by %0.1f", name, worst_grants));
   endtask
 
+  function automatic int weight_sum();
+    int sum;
+    sum = 0;
+    for (int p = 0; p < 6; p++) sum += weights[p];
+    return sum;
+  endfunction
+
   task automatic set_weight_list(int list [6]);
     for (int p = 0; p < 6; p++)
       if (list[p] != weights[p]) set_weight(p, list[p]);
@@ -553,11 +564,15 @@ module xbar_tb;
     real rate;
     real phase_min;
     real overall;
+    int slowest;
+    string slowest_phase;
+    int slowest_port;
     names = '{"write8", "read8", "mix8", "single", "mixed"};
     reads = '{0, 100, 50, 50, 50};
     shortest = '{8, 8, 8, 1, 1};
     longest = '{8, 8, 8, 1, 8};
     overall = 1.0e9;
+    $display("workload: phases of %0d cycles, each port's rate measured from cycle 300 of each", phase_cycles);
     for (int phase = 0; phase < 5; phase++) begin
       longint begin_edge;
       set_all(reads[phase], shortest[phase], longest[phase], UNIFORM, 0, 100);
@@ -565,17 +580,28 @@ module xbar_tb;
       model.open_window(begin_edge + 300, begin_edge + phase_cycles);
       tick(phase_cycles);
       phase_min = 1.0e9;
+      slowest = 0;
       for (int p = 0; p < 6; p++) begin
         rate = model.window_rate(p);
-        if (rate < phase_min) phase_min = rate;
+        if (rate < phase_min) begin
+          phase_min = rate;
+          slowest = p;
+        end
       end
       drain(4000);
+      $display("workload %s: slowest port %0d, %0.4f beats a cycle over %0d cycles", names[phase], slowest, phase_min,
+               phase_cycles - 300);
       $display("FIGURE port_gbps_%s %0.3f", names[phase], phase_min * 16.0 / period_ns);
 
       // the 17.0 GB/s goal is judged from the figure, only a collapse fails here
       if (phase_min < 0.9) fail($sformatf("phase %s moved only %0.4f beats a cycle", names[phase], phase_min));
-      if (phase_min < overall) overall = phase_min;
+      if (phase_min < overall) begin
+        overall = phase_min;
+        slowest_phase = names[phase];
+        slowest_port = slowest;
+      end
     end
+    $display("workload: slowest port %0d in phase %s", slowest_port, slowest_phase);
     $display("FIGURE port_beats_min %0.4f", overall);
     $display("FIGURE port_gbps_min %0.3f", overall * 16.0 / period_ns);
   endtask
@@ -983,17 +1009,28 @@ module xbar_tb;
   endtask
 
   task automatic test_random();
+    int span;
     preload();
     apb_background = 1;
     fork
       apb_traffic();
     join_none
     for (int step = 0; step < 6; step++) begin
-      set_window(pick(0, 4095), pick(8, 512));
+      // one draw a statement, in the order of Verilator's (last argument first)
+      span = pick(8, 512);
+      set_window(pick(0, 4095), span);
       for (int p = 0; p < 6; p++) begin
         int low;
+        int ready;
+        int gap;
+        int kind;
+        int high;
         low = pick(1, 8);
-        set_random(p, pick(0, 100), low, pick(low, 8), pick(0, 2), pick(0, 50), pick(10, 100));
+        ready = pick(10, 100);
+        gap = pick(0, 50);
+        kind = pick(0, 2);
+        high = pick(low, 8);
+        set_random(p, pick(0, 100), low, high, kind, gap, ready);
         traffic.bank[p] = pick(0, 15);
       end
       tick(800);
@@ -1013,13 +1050,18 @@ module xbar_tb;
   // and part + 1, with a beat of each two-beat transfer in each. Its beats
   // finish in runs, several at once in a partition, in slots loaded in a
   // random order, and each return lane must still send every one of them.
+  // Every beat must also leave within its bound of return age, taken from a
+  // round of these weights (20 grants) once they are in force. A return stage
+  // that sends a younger finished beat ahead of the oldest, or none, breaks it.
   task automatic test_return_age();
     int list [6];
     if (!preloaded) preload();
     for (int heavy = 0; heavy < 6; heavy++) begin
       for (int p = 0; p < 6; p++) list[p] = p == heavy ? 15 : 1;
+      model.clear_age_round();
       set_weight_list(list);
       tick(130);
+      model.set_age_round(weight_sum());
       for (int part = 0; part < 4; part++) begin
         for (int p = 0; p < 6; p++) begin
           set_random(p, 50, 1, 1, BANK_SET, 0, 100);
@@ -1034,6 +1076,7 @@ module xbar_tb;
       end
     end
     drain(3000);
+    model.clear_age_round();
     set_weights(1, 1, 1, 1, 1, 1);
     for (int p = 0; p < 6; p++) traffic.bank_set[p] = 16'hffff;
   endtask
@@ -1084,8 +1127,11 @@ module xbar_tb;
         model.open_window(release_edge + 30, release_edge + 230);
         for (int step = 0; step < 4; step++) begin
           tick(40);
-          for (int p = 2 * pair; p < 2 * pair + 2; p++)
-            traffic.push_read(p, {8'(40 * p + pick(0, 39)), 4'(part + 4 * pick(0, 3))}, 1);
+          for (int p = 2 * pair; p < 2 * pair + 2; p++) begin
+            int row;
+            row = pick(0, 39);
+            traffic.push_read(p, {8'(40 * p + row), 4'(part + 4 * pick(0, 3))}, 1);
+          end
         end
         tick(72);
         for (int p = 2 * pair; p < 2 * pair + 2; p++) begin

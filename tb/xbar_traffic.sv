@@ -107,7 +107,10 @@ module xbar_traffic (
     end
   end
 
-  // xorshift, so that a seed gives the same stimulus in every simulator
+  // xorshift, so that a seed gives the same stimulus in every simulator.
+  // Draws are made one a statement, because the order in which a call's
+  // arguments are evaluated is left to the tool (Verilator takes the last
+  // first, the project's simulator the first); the order kept is Verilator's.
   function automatic int unsigned random_word();
     state ^= state << 13;
     state ^= state >> 17;
@@ -121,8 +124,14 @@ module xbar_traffic (
   endfunction
 
   function automatic logic [127:0] fresh_data(int p);
+    int unsigned high;
+    int unsigned middle;
+    int unsigned low;
     serial++;
-    return {4'(p), 28'(serial), random_word(), random_word(), random_word()};
+    high = random_word();
+    middle = random_word();
+    low = random_word();
+    return {4'(p), 28'(serial), high, middle, low};
   endfunction
 
   function automatic burst_t make_burst(int p, bit write, logic [11:0] addr, int beats);
@@ -153,19 +162,30 @@ module xbar_traffic (
   endfunction
 
   function automatic logic [11:0] pick_address(int p);
+    int row;
     case (address_kind[p])
       ONE_BANK: return {8'(random_word()), 4'(bank[p])};
       WINDOW: return 12'(base[p] + pick(0, span[p] - 1));
-      ROWS: return {8'(row_base[p] + pick(0, row_count[p] - 1)), 4'(bank[p] + 4 * pick(0, bank_count[p] - 1))};
-      BANK_SET: return {8'(row_base[p] + pick(0, row_count[p] - 1)), pick_bank(p)};
+      ROWS: begin
+        row = pick(0, row_count[p] - 1);
+        return {8'(row_base[p] + row), 4'(bank[p] + 4 * pick(0, bank_count[p] - 1))};
+      end
+      BANK_SET: begin
+        row = pick(0, row_count[p] - 1);
+        return {8'(row_base[p] + row), pick_bank(p)};
+      end
       default: return 12'(random_word());
     endcase
   endfunction
 
   function automatic burst_t random_burst(int p);
     bit write;
+    int beats;
+    logic [11:0] addr;
     write = pick(0, 99) >= read_percent[p];
-    return make_burst(p, write, pick_address(p), pick(len_min[p], len_max[p]));
+    beats = pick(len_min[p], len_max[p]);
+    addr = pick_address(p);
+    return make_burst(p, write, addr, beats);
   endfunction
 
   // directed bursts
