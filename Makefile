@@ -150,6 +150,7 @@ $(BANK_VIEWS)/views.md5: $(BANK_DIR)/final.odb $(BANK_VIEWS)/xbar_bank.spef $(BA
 	$(call hash,$(TOOL_VERSIONS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
 
 $(BANK_LEF) $(BANK_LIBS) &: $(BANK_VIEWS)/views.md5
+	@mkdir -p $(BANK_DIR)/logs
 	for corner in ss tt ff; do \
 	  BANK_VIEWS_CORNER=$$corner SIGNOFF_MODE=func $(LAYOUT) -log $(BANK_DIR)/logs/views_$$corner.log flow/bank/views.tcl > /dev/null \
 	    || { tail -20 $(BANK_DIR)/logs/views_$$corner.log; exit 1; }; \
@@ -170,10 +171,12 @@ $(BANK_DIR)/7_detail_place.png: $(BANK_DIR)/7_detail_place.def flow/picture.tcl
 bank-early: $(BANK_DIR)/7_detail_place.def
 	signoff run signoff/xbar_bank.toml -j $(THREADS) --early $< --out $(BANK_EARLY_DIR)
 
-# the whole sign-off of the routed partition, one whole run on the machine at a time
+# The whole sign-off of the routed partition, one whole run on the machine at a time. Its cores
+# are set apart from THREADS, which the layout stages' results depend on.
+SIGNOFF_JOBS ?= $(THREADS)
 BANK_SIGNOFF_DIR = $(BUILD)/signoff/xbar_bank
 bank-signoff: $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
-	flock /tmp/xbar-signoff.lock signoff run signoff/xbar_bank.toml -j $(THREADS) --record --out $(BANK_SIGNOFF_DIR)
+	flock /tmp/xbar-signoff.lock signoff run signoff/xbar_bank.toml -j $(SIGNOFF_JOBS) --record --out $(BANK_SIGNOFF_DIR)
 
 # equivalence of the last placed netlist with the RTL, in functional mode with scan_out left out
 include tools/equiv.mk
@@ -194,8 +197,10 @@ bank-equiv: $(BANK_EQUIV_DIR)/$(BANK_EQUIV_STAGE).v
 	$(EQUIVALENCE_CHECK)
 
 -include flow/top/top.mk
+include flow/views.mk
 include tests/checks.mk
 include tests/measure.mk
+include tests/throughput.mk
 include model/model.mk
 
 # continuous integration: the function at both levels, both levels placed and held to the

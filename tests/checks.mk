@@ -86,6 +86,13 @@ check-scan-cases: $(SCAN_DIR)/xbar_bank.v $(SCAN_DIR)/xbar.v $(SCAN_CELLS)
 RESET_RTL = $(BANK_RTL) $(filter-out $(BANK_RTL),$(XBAR_RTL))
 RESET_MODELS = $(wildcard models/*.sv)
 
+# routed netlists, the sign-off run's first and then the flow's own; the top links the partition's.
+# The RTL's clock gate model is left out, because the Liberty models already hold the kit's gates.
+RESET_BANK_NETLIST ?= $(firstword $(wildcard $(BANK_SIGNOFF_DIR)/layout/final.v) $(BANK_DIR)/views/xbar_bank.v)
+RESET_XBAR_NETLIST ?= $(firstword $(wildcard $(XBAR_SIGNOFF_DIR)/layout/final.v) $(XBAR_DIR)/final.v)
+RESET_CELLS = $(SCAN_CELLS)
+RESET_MACROS = $(filter-out models/ICG%,$(RESET_MODELS))
+
 # $(call reset_xcheck,RTL,FOLDER): a shell fragment that sets status to 1 on any failure
 define reset_xcheck
 mkdir -p $(2); \
@@ -95,19 +102,83 @@ grep -E '^(PASS|FAIL|first X|note|[0-9]+ passed, [0-9]+ failed)' $(2)/simulation
 grep -q '^[1-9][0-9]* passed, 0 failed' $(2)/simulation.log || status=1
 endef
 
-check-reset:
+# $(call reset_netlist,TESTBENCH,NETLISTS,FOLDER,LEVEL,SECONDS): a shell fragment that sets status to 1
+# on any failure, including a missing netlist, a cell without a model, a simulator that stops or
+# runs out of time, and a log without its passing count
+define reset_netlist
+mkdir -p $(3); rm -f $(3)/files.f $(3)/simulation.log $(3)/usage.txt; ok=1; \
+echo "$(4): netlists $(strip $(2))"; \
+[ -n "$(strip $(2))" ] || { echo "FAIL $(4): no netlist named"; ok=0; }; \
+for netlist in $(2); do [ -s $$netlist ] || { echo "FAIL $(4): no netlist $$netlist"; ok=0; }; done; \
+if [ $$ok -eq 1 ]; then \
+  python3 tests/latency_models.py $(3)/physical.v --models $(RESET_CELLS) $(RESET_MACROS) --netlists $(2) \
+    > $(3)/models.log 2>&1 || { echo "FAIL $(4): $$(tail -1 $(3)/models.log)"; ok=0; }; \
+fi; \
+if [ $$ok -eq 1 ]; then \
+  printf '%s\n' $(RESET_CELLS) $(3)/physical.v $(RESET_MACROS) $(2) tests/$(1).sv > $(3)/files.f; \
+  usage=; [ -x /usr/bin/time ] && usage="/usr/bin/time -f %e_%M -o $(3)/usage.txt"; \
+  $$usage timeout $(5) $(call simulate_top,$(1),$(3)/files.f) > $(3)/simulation.log 2>&1; code=$$?; \
+  grep -E '^(PASS|FAIL|first X|note|[0-9]+ passed, [0-9]+ failed)' $(3)/simulation.log || tail -5 $(3)/simulation.log; \
+  if [ $$code -eq 124 ]; then echo "FAIL $(4): the simulation timed out after $(5) s"; ok=0; \
+  elif [ $$code -ne 0 ]; then echo "FAIL $(4): the simulation exited with $$code"; ok=0; \
+  elif ! grep -q '^[1-9][0-9]* passed, 0 failed' $(3)/simulation.log; then echo "FAIL $(4): no passing count in $(3)/simulation.log"; ok=0; fi; \
+  if [ -s $(3)/usage.txt ]; then \
+    echo "$(4): reset simulation $$(tail -1 $(3)/usage.txt | awk -F_ '{printf "%.1f s, %.0f MB at most", $$1, $$2 / 1024}')"; \
+  fi; \
+fi; \
+[ $$ok -eq 1 ] || status=1
+endef
+
+check-reset: $(RESET_CELLS)
 	@status=0; \
+	echo "rtl: $(words $(RESET_RTL)) files of rtl/"; \
 	$(call reset_xcheck,$(RESET_RTL),$(RESET_DIR)); \
+	$(call reset_netlist,reset_xcheck_bank_tb,$(RESET_BANK_NETLIST),$(RESET_DIR)/bank,xbar_bank,$(CHECK_TIMEOUT)); \
+	$(call reset_netlist,reset_xcheck_tb,$(RESET_BANK_NETLIST) $(RESET_XBAR_NETLIST),$(RESET_DIR)/top,xbar,$(CHECK_TIMEOUT)); \
 	if [ $$status -ne 0 ]; then echo "check-reset: FAIL"; else echo "check-reset: PASS"; fi; \
 	exit $$status
 
-check-reset-cases:
-	@mkdir -p $(RESET_DIR)/cases
+# each run seen to fail once: the RTL and each routed netlist with one reset taken off, and a
+# netlist that does not load, one that is missing and a run out of time
+RESET_CASES = $(RESET_DIR)/cases
+
+check-reset-cases: $(RESET_CELLS)
+	@mkdir -p $(RESET_CASES)
 	@result=0; \
-	python3 tests/cases/reset_rsp_valid.py rtl $(RESET_DIR)/cases/rtl || exit 1; \
+	python3 tests/cases/reset_rsp_valid.py rtl $(RESET_CASES)/rtl || exit 1; \
 	status=0; \
-	{ $(call reset_xcheck,$(patsubst rtl/%,$(RESET_DIR)/cases/rtl/%,$(RESET_RTL)),$(RESET_DIR)/cases/rsp_valid); } \
-	  > $(RESET_DIR)/cases/rsp_valid.log 2>&1; \
-	grep -E '^(FAIL|first X|[0-9]+ passed)' $(RESET_DIR)/cases/rsp_valid.log; \
-	$(call expect_failure,rsp_valid,^FAIL host_rsp_valid is x,$(RESET_DIR)/cases); \
+	{ $(call reset_xcheck,$(patsubst rtl/%,$(RESET_CASES)/rtl/%,$(RESET_RTL)),$(RESET_CASES)/rsp_valid); } \
+	  > $(RESET_CASES)/rsp_valid.log 2>&1; \
+	grep -E '^(FAIL|first X|[0-9]+ passed)' $(RESET_CASES)/rsp_valid.log; \
+	$(call expect_failure,rsp_valid,^FAIL host_rsp_valid is x,$(RESET_CASES)); \
+	python3 tests/cases/reset_netlist_cut.py $(RESET_BANK_NETLIST) $(RESET_CASES)/ret_valid_cut.v --cells $(RESET_CELLS) \
+	  --flop '^u_return\.ret_valid\[0\]\$$' --reset '^rst_n_q\$$' || exit 1; \
+	status=0; \
+	{ $(call reset_netlist,reset_xcheck_bank_tb,$(RESET_CASES)/ret_valid_cut.v,$(RESET_CASES)/ret_valid_cut,xbar_bank,$(CHECK_TIMEOUT)); } \
+	  > $(RESET_CASES)/ret_valid_cut.log 2>&1; \
+	grep -E '^(FAIL|first X|[0-9]+ passed)' $(RESET_CASES)/ret_valid_cut.log; \
+	$(call expect_failure,ret_valid_cut,^FAIL ret_valid\[0\] is x,$(RESET_CASES)); \
+	python3 tests/cases/reset_netlist_cut.py $(RESET_XBAR_NETLIST) $(RESET_CASES)/output_valid_cut.v --cells $(RESET_CELLS) \
+	  --flop '^u_host\.u_output\.valid\[1\]\$$' --reset '^u_host\.reset_n\$$' || exit 1; \
+	status=0; \
+	{ $(call reset_netlist,reset_xcheck_tb,$(RESET_BANK_NETLIST) $(RESET_CASES)/output_valid_cut.v,$(RESET_CASES)/output_valid_cut,xbar,$(CHECK_TIMEOUT)); } \
+	  > $(RESET_CASES)/output_valid_cut.log 2>&1; \
+	grep -E '^(FAIL|first X|[0-9]+ passed)' $(RESET_CASES)/output_valid_cut.log; \
+	$(call expect_failure,output_valid_cut,^FAIL host_rsp_valid is x,$(RESET_CASES)); \
+	head -c $$(( $$(stat -c %s $(RESET_BANK_NETLIST)) / 2 )) $(RESET_BANK_NETLIST) > $(RESET_CASES)/truncated.v; \
+	status=0; \
+	{ $(call reset_netlist,reset_xcheck_bank_tb,$(RESET_CASES)/truncated.v,$(RESET_CASES)/truncated,xbar_bank,$(CHECK_TIMEOUT)); } \
+	  > $(RESET_CASES)/truncated.log 2>&1; \
+	grep -E '^(FAIL|[0-9]+ passed)' $(RESET_CASES)/truncated.log; \
+	$(call expect_failure,truncated,^FAIL xbar_bank: the simulation exited with [1-9],$(RESET_CASES)); \
+	status=0; \
+	{ $(call reset_netlist,reset_xcheck_bank_tb,$(RESET_CASES)/missing.v,$(RESET_CASES)/missing,xbar_bank,$(CHECK_TIMEOUT)); } \
+	  > $(RESET_CASES)/missing.log 2>&1; \
+	grep -E '^(FAIL|[0-9]+ passed)' $(RESET_CASES)/missing.log; \
+	$(call expect_failure,missing,^FAIL xbar_bank: no netlist,$(RESET_CASES)); \
+	status=0; \
+	{ $(call reset_netlist,reset_xcheck_tb,$(RESET_BANK_NETLIST) $(RESET_XBAR_NETLIST),$(RESET_CASES)/time_out,xbar,1); } \
+	  > $(RESET_CASES)/time_out.log 2>&1; \
+	grep -E '^(FAIL|[0-9]+ passed)' $(RESET_CASES)/time_out.log; \
+	$(call expect_failure,time_out,^FAIL xbar: the simulation timed out,$(RESET_CASES)); \
 	exit $$result

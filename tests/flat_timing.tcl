@@ -130,7 +130,8 @@ set registers [dict create]
 set unclocked [dict create]
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
+  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]
+      || [string match fake* [get_property $cell ref_name]]} {
     continue
   }
   set name [get_full_name $pin]
@@ -152,6 +153,10 @@ foreach level [concat top $partitions] {
   dict set means $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   row clock_mean $level [format %.1f [dict get $means $level]] [llength $times] \
     [expr {[dict exists $unclocked $level] ? [dict get $unclocked $level] : 0}]
+}
+
+foreach reference $references {
+  row reference {*}$reference
 }
 
 # slack of the whole design

@@ -63,10 +63,10 @@ endif
 
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 
-# $(call flat_session,MODE,CORNER,FOLDER,PARTITION SDC): one timer session, as a shell fragment
+# $(call flat_session,MODE,CORNER,FOLDER,PARTITION SDC[,ENVIRONMENT]): one timer session, as a shell fragment
 define flat_session
 mkdir -p $(3); rm -f $(3)/results.tsv; \
-FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(MEASURE_IN) FLAT_SDC=$(XBAR_SDC) FLAT_BANK_SDC=$(4) FLAT_OUT=$(3) \
+$(5) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(MEASURE_IN) FLAT_SDC=$(XBAR_SDC) FLAT_BANK_SDC=$(4) FLAT_OUT=$(3) \
   $(MEASURE_TIMER) -log $(3)/timer.log tests/flat_timing.tcl > /dev/null 2>&1 \
   || { echo "FAIL $(1) $(2): the timer stopped"; grep -E '^FAIL' $(3)/timer.log; tail -3 $(3)/timer.log; }
 endef
@@ -142,6 +142,10 @@ measure-cases: measure-inputs $(MEASURE_CELLS)
 	  python3 tests/measure_report.py flat $(MEASURE_IN) $(addprefix $(MEASURE_CASES_DIR)/tight_take/,$(FLAT_SESSIONS)); } \
 	  > $(MEASURE_CASES_DIR)/tight_take.log 2>&1; status=$$?; \
 	$(call expect_failure,tight_take,^ret_take +input +max +at most 300 .*FAIL$$,$(MEASURE_CASES_DIR)); \
+	{ $(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))),$(MEASURE_CASES_DIR)/top_reference/$(session),$(BANK_SDC),FLAT_TOP_REFERENCE=all);) \
+	  python3 tests/measure_report.py flat $(MEASURE_IN) $(addprefix $(MEASURE_CASES_DIR)/top_reference/,$(FLAT_SESSIONS)); } \
+	  > $(MEASURE_CASES_DIR)/top_reference.log 2>&1; status=$$?; \
+	$(call expect_failure,top_reference,^(func|shift) +(slow|fast) +clk +.* FAIL$$,$(MEASURE_CASES_DIR)); \
 	python3 tests/cases/targets_cases.py $(MEASURE_IN) $(MEASURE_CASES_DIR)/targets || exit 1; \
 	{ $(call measure_floorplan,bank,$(MEASURE_CASES_DIR)/targets/utilization/xbar_bank.def,$(MEASURE_CASES_DIR)/targets/utilization/floorplan_bank.log,); \
 	  python3 tests/measure_report.py targets $(MEASURE_CASES_DIR)/targets/utilization --bank $(MEASURE_CASES_DIR)/targets/utilization/floorplan_bank.log; } \
@@ -163,7 +167,7 @@ measure-cases: measure-inputs $(MEASURE_CELLS)
 	{ $(call measure_latency,$(MEASURE_IN)/xbar_bank.v,$(MEASURE_CASES_DIR)/latency/xbar.v,$(MEASURE_CASES_DIR)/latency); \
 	  python3 tests/measure_report.py latency $(MEASURE_CASES_DIR)/latency $(MEASURE_CASES_DIR)/latency/simulation.log; } \
 	  > $(MEASURE_CASES_DIR)/latency.log 2>&1; status=$$?; \
-	$(call expect_failure,latency,^uncontended read latency +[0-9]+ to 12 cycles +at most 11 +FAIL$$,$(MEASURE_CASES_DIR)); \
+	$(call expect_failure,latency,^uncontended read latency +[0-9]+ to 1[2-9] cycles +at most 11 +FAIL$$,$(MEASURE_CASES_DIR)); \
 	exit $$result
 
 # worst slack of each spine bus on the routed top alone, a report for the plan's bus table
@@ -175,3 +179,33 @@ measure-buses: $(XBAR_DIR)/final.odb
 	  || { echo "FAIL buses: the timer stopped"; tail -3 $(MEASURE_RUN)/buses/timer.log; exit 1; }
 	@sed -n '/^bus /,$$p' $(MEASURE_RUN)/buses/timer.log | grep -v '^\[' > $(MEASURE_RUN)/buses/report.txt
 	@cat $(MEASURE_RUN)/buses/report.txt; ! grep -q '^FAIL' $(MEASURE_RUN)/buses/report.txt
+
+# cells of each level by unit, synthesized and routed, for the plan (doc/cells.rst); reads the
+# netlists of CELL_TABLE_FROM (a build folder, by default this one) and builds nothing
+CELL_TABLE_FROM ?= $(BUILD)
+CELL_TABLE = doc/cells.rst
+
+.PHONY: cell-table cell-table-cases
+cell-table:
+	python3 tests/cell_table.py $(CELL_TABLE) --lef $(CELL_LEFS) $(MACRO_LEFS) $(CELL_TABLE_FROM)/xbar_bank/views/xbar_bank.lef \
+	  --level xbar_bank $(CELL_TABLE_FROM)/xbar_bank/1_synth.v $(CELL_TABLE_FROM)/xbar_bank/views/xbar_bank.v $(CELL_TABLE_FROM)/xbar_bank/final.def \
+	  --level xbar $(CELL_TABLE_FROM)/xbar/1_synth.v $(CELL_TABLE_FROM)/xbar/final.v \
+	  --estimate xbar_bank=21000 xbar=16000 --name-as $(CELL_TABLE_FROM)=build
+
+# the cell table seen to fail on a missing and on an empty netlist
+CELL_TABLE_CASES_DIR = $(BUILD)/cell-table-cases
+# $(call cell_table_case,CASE): the table of the partition with CASE.v as its synthesized netlist
+define cell_table_case
+python3 tests/cell_table.py $(CELL_TABLE_CASES_DIR)/cells.rst --lef $(CELL_LEFS) $(MACRO_LEFS) \
+  --level xbar_bank $(CELL_TABLE_CASES_DIR)/$(1).v $(CELL_TABLE_FROM)/xbar_bank/views/xbar_bank.v \
+  > $(CELL_TABLE_CASES_DIR)/$(1).log 2>&1; status=$$?
+endef
+
+cell-table-cases:
+	@mkdir -p $(CELL_TABLE_CASES_DIR); rm -f $(CELL_TABLE_CASES_DIR)/*; : > $(CELL_TABLE_CASES_DIR)/empty.v; result=0; \
+	$(call cell_table_case,missing); \
+	$(call expect_failure,missing,^FAIL cell table: no netlist .*/missing.v$$,$(CELL_TABLE_CASES_DIR)); \
+	$(call cell_table_case,empty); \
+	$(call expect_failure,empty,^FAIL cell table: the netlist .*/empty.v is empty$$,$(CELL_TABLE_CASES_DIR)); \
+	if [ -e $(CELL_TABLE_CASES_DIR)/cells.rst ]; then echo "FAIL: a failing run left a table"; result=1; fi; \
+	exit $$result

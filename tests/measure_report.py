@@ -96,6 +96,7 @@ def flat(inputs, sessions):
 
     slack_rows = []
     worst_rows = []
+    reference_rows = []
     budgets = {}
     untimed = []
     unannotated = []
@@ -118,6 +119,18 @@ def flat(inputs, sessions):
         for row in rows:
             if row[0] == "worst":
                 worst_rows.append([mode, corner, row[1], row[2], row[3], row[4]])
+
+        # the top's port budgets count from its own registers, as in its sign-off
+        top_mean = [number(row[2], folder) for row in rows if row[0] == "clock_mean" and row[1] == "top"]
+        references = [row for row in rows if row[0] == "reference"]
+        if not top_mean or not references:
+            sys.exit(f"FAIL flat timing: {folder} gives no reference register for the top's port budgets")
+        for _, clock, pin, latency, mean, count in references:
+            latency, mean = number(latency, folder), number(mean, folder)
+            inside = re.match(r"^u_bank\d/", pin) is not None
+            off = abs(mean - top_mean[0]) if clock == "clk" else 0.0
+            reference_rows.append([mode, corner, clock, pin, f"{latency:.1f}", f"{mean:.1f}", count,
+                                   verdicts.judge(not inside and off <= 1.0)])
 
         found = 0
         for row in rows:
@@ -144,6 +157,11 @@ def flat(inputs, sessions):
 
     print("worst path of each side, slack in ps; the paths themselves are in worst_setup.txt and worst_hold.txt")
     table(["mode", "corner", "side", "slack", "startpoint", "endpoint"], worst_rows)
+
+    print("reference register of the top's port budgets, nearest the mean clock arrival over the top's own")
+    print("registers (in ps); for clk that mean must equal the top's mean measured apart, within 1 ps")
+    table(["mode", "corner", "clock", "reference register", "latency", "mean", "registers", "verdict"],
+          reference_rows)
 
     print("partition pins against the partition's budgets, worst pin of each group over u_bank0 to u_bank3,")
     print("in ps from the partition's mean clock arrival (an input's arrival, an output's outside delay)")

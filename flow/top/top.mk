@@ -126,10 +126,15 @@ XBAR_VIEWS_DIR = $(XBAR_DIR)/views
 XBAR_VIEWS = $(addprefix $(XBAR_VIEWS_DIR)/,xbar.lef xbar_ss.lib xbar_tt.lib xbar_ff.lib xbar.v xbar.spef)
 xbar-views: $(XBAR_VIEWS)
 
-$(XBAR_VIEWS_DIR)/views.md5: $(XBAR_DIR)/final.odb $(XBAR_DIR)/final.spef $(XBAR_SDC) flow/top/views.tcl FORCE
+# the top's views time the partitions by their own, a corner at a time
+XBAR_VIEWS_BANK_LIBS = $(foreach corner,ss tt ff,$(XBAR_BANK_VIEWS)/xbar_bank_$(corner).lib)
+
+$(XBAR_VIEWS_DIR)/views.md5: $(XBAR_DIR)/final.odb $(XBAR_DIR)/final.spef $(XBAR_SDC) $(XBAR_VIEWS_BANK_LIBS) \
+  flow/top/views.tcl flow/top/open.tcl flow/top/settings.tcl tools/tools.mk FORCE
 	$(call hash,$(TOOL_VERSIONS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
 
 $(XBAR_VIEWS) &: $(XBAR_VIEWS_DIR)/views.md5
+	@mkdir -p $(XBAR_DIR)/logs
 	for corner in ss tt ff; do \
 	  XBAR_VIEWS_CORNER=$$corner SIGNOFF_MODE=func \
 	  $(LAYOUT) -log $(XBAR_DIR)/logs/views_$$corner.log flow/top/views.tcl > /dev/null \
@@ -160,7 +165,7 @@ doc/xbar_bank.png: $(XBAR_DIR)/bank_final.png flow/top/shrink.py
 XBAR_SIGNOFF_DIR = $(BUILD)/signoff/xbar
 
 xbar-signoff: $(XBAR_DIR)/final.def $(XBAR_DIR)/final.gds
-	flock /tmp/xbar-signoff.lock signoff run signoff/xbar.toml -j $(THREADS) -D bank_views=$(XBAR_BANK_VIEWS) \
+	flock /tmp/xbar-signoff.lock signoff run signoff/xbar.toml -j $(SIGNOFF_JOBS) -D bank_views=$(XBAR_BANK_VIEWS) \
 	  --record --out $(XBAR_SIGNOFF_DIR)
 
 $(XBAR_DIR)/7_detail_place.png: $(XBAR_DIR)/7_detail_place.def flow/top/picture.tcl

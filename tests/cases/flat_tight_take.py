@@ -12,7 +12,7 @@ if len(sys.argv) != 3:
     sys.exit(__doc__.strip().splitlines()[0])
 with open(sys.argv[1]) as handle:
     text = handle.read()
-before = "func  {request 550 return 610 take 600 scan 550}"
+before = "func  {request 630 return 700 take 600 scan 550}"
 if text.count(before) != 1:
     sys.exit(f"flat_tight_take: {sys.argv[1]} has no func budget line '{before}'")
 with open(sys.argv[2], "w") as handle:
