@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 493.24 x 494.64 um less a notch of 211.63 x 123.66 um at its lower-right corner, as routed (runs, top-10). The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The plan's first figure was 340 x 496 um. The partition came out of synthesis wider than planned and is sized for 48% utilization after routing (210.55 um against 135 um), and the outline follows from it by the derivation in Plan, section Floorplan. It is fixed with the RTL, which is frozen at commit ``b7c8518``.
+The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 493.24 x 494.64 um less a notch of 211.63 x 123.66 um at its lower-right corner, as routed (runs, top-11). The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The plan's first figure was 340 x 496 um. The partition came out of synthesis wider than planned and is sized for 48% utilization after routing (210.55 um against 135 um), and the outline follows from it by the derivation in Plan, section Floorplan. It is fixed with the RTL, which is frozen at commit ``b7c8518``.
 
 .. table:: Outline, with the origin at the lower-left corner
 
@@ -12,12 +12,17 @@ The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline 
    notch       281.61 to 493.24  0 to 123.66
    ==========  ================  ==========
 
-The abstract view is the bounding rectangle with its obstructions over the L only, so the notch stays open to the parent's cells and wiring.
+The abstract view is the bounding rectangle with its obstructions over the L only, so the notch stays open to the parent's cells and wiring. ``make views`` checks every obstructed layer of both abstracts against the outline of the routed DEF, and ``make check-abstract-cases`` shows the check failing on an abstract whose obstructions cover the notch on every layer, on M9 alone, or leave the upper arm open on M4.
+
+Keep-outs
+---------
+
+The notch is for the DRAM PHY and its bumps. The block places no cell, wire, strap or pin inside it, and its own placement and routing blockages cover it on every layer. The 294 ``dram_*`` pins sit on the notch's top edge at its west end (M5 and M7, positions in the pin table below), so the PHY must keep a corridor below them free for its wires to the pins. Above the notch, inside the block, the DRAM channel (11.76 um between the notch and ``u_bank3``) carries those wires to the DRAM station. The channel is part of the block, and the parent must place and route nothing over it. The block uses every layer up to M9 across the whole L, so the parent routes nothing across the block.
 
 Pins
 ----
 
-Every input goes to a flop at the pins and every output comes from one. The ports themselves are specified in Interface.
+Every input goes to a flop at the pins and every output comes from one. The ports themselves are specified in Interface. The measured pin positions are in the generated tables at the end of these notes.
 
 ======================================  ====================================================================================================  ====  ======
 edge                                    ports                                                                                                 pins  layers
@@ -28,7 +33,7 @@ top edge of the notch, at its west end  ``dram_*``                              
 left, in the band below the partitions  ``apb_*``, ``apb_pclk``, ``apb_presetn``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``  96    M4, M6
 ======================================  ====================================================================================================  ====  ======
 
-The budgets below are the specification's. Each is the part of the clock period that lies outside the block, from the parent's flop to the pin for an input and from the pin to the parent's flop for an output. The block's constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
+The budgets below are the specification's, as constraints/xbar.sdc sets them. Each is the part of the clock period that lies outside the block, from the parent's flop to the pin for an input and from the pin to the parent's flop for an output. The block's constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
 
 ======================================  ============  =========================
 ports                                   mode          budget in and out (ns)
@@ -44,41 +49,102 @@ every port                              ``shift``     4.0
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.066 GHz (0.938 ns) in functional operation. It is the DFI 1:2 clock of the LPDDR4X-4266 buffer, and every requester port is synchronous to it, so each requester must take ``clk`` itself, or its phase, at the boundary. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. In scan shift both clocks run at 100 MHz and stay asynchronous to each other. The block's Liberty view gives the insertion delay of ``clk`` to the port flops, against which the parent balances its tree.
+``clk`` runs at 1.066 GHz (0.938 ns) in functional operation. It is the DFI 1:2 clock of the LPDDR4X-4266 buffer, and every requester port is synchronous to it, so each requester must take ``clk`` itself, or its phase, at the boundary. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. In scan shift both clocks run at 100 MHz and stay asynchronous to each other. The block's Liberty views include the insertion delay of each clock to the port flops, against which the parent balances its tree. The measured insertion delay and skew at the port registers are in the generated tables below. At the slow corner ``clk`` reaches its 4,382 port registers 632 ps after the pin on average, with 35 ps of skew among them.
 
-``rst_n`` and ``apb_presetn`` are active low and asynchronous at the pins, and each is synchronized inside. Each clock must run while its reset is low. The two resets are independent, and what each does alone is specified in Interface, section Resets.
+``rst_n`` and ``apb_presetn`` are active low and asynchronous at the pins, and each is synchronized inside by two flops. Each clock must run while its reset is low, and a reset must span at least one rising edge of its clock. The two resets are independent, and no order between them is required. At power-up both can be asserted together and released in either order, and the core loads the APB registers' weights after whichever reset ends last (Interface, section Resets).
+
+``rst_n`` alone resets everything on ``clk``. Within 8 cycles ``P_req_ready`` and ``P_rsp_valid`` fall at every requester port and stay low until the core leaves reset, requests and responses in flight are dropped, and ``P_req_ready`` rises at all six ports on one edge 18 to 32 cycles after ``rst_n`` is sampled high. The APB registers keep their values. ``apb_presetn`` alone returns every weight register to 1 and holds ``apb_pready`` low until 3 ``apb_pclk`` cycles after it is sampled high, while traffic at the requester ports goes on and the core loads the default weights within 120 ``clk`` cycles.
 
 Scan
 ----
 
 ``scan_en`` is 0 in functional operation and 1 to shift every chain. Scan is full, with five chains and no compression.
 
-======  ============  =================================  =============================================================================================================
-chain   clock         ports                              contents
-======  ============  =================================  =============================================================================================================
-0 to 3  ``clk``       ``scan_in[k]`` to ``scan_out[k]``  chain k through partition ``u_bankK`` and a quarter of the spine, 16,616 or 16,617 flops, 14,137 of them in the partition
-4       ``apb_pclk``  ``scan_in[4]`` to ``scan_out[4]``  the APB registers and the other ``apb_pclk`` flops
-======  ============  =================================  =============================================================================================================
+======  ============  =================================  ======  ===========  ==========================================================================
+chain   clock         ports                              flops   inverting    contents
+======  ============  =================================  ======  ===========  ==========================================================================
+0       ``clk``       ``scan_in[0]`` to ``scan_out[0]``  16,616  no           partition ``u_bank0`` (14,137 flops) and a quarter of the spine
+1       ``clk``       ``scan_in[1]`` to ``scan_out[1]``  16,617  yes          partition ``u_bank1`` and a quarter of the spine
+2       ``clk``       ``scan_in[2]`` to ``scan_out[2]``  16,616  no           partition ``u_bank2`` and a quarter of the spine
+3       ``clk``       ``scan_in[3]`` to ``scan_out[3]``  16,616  no           partition ``u_bank3`` and a quarter of the spine
+4       ``apb_pclk``  ``scan_in[4]`` to ``scan_out[4]``  79      yes          the APB registers and the other ``apb_pclk`` flops
+======  ============  =================================  ======  ===========  ==========================================================================
+
+Chains are shifted at 100 MHz on both clocks, and the ``shift`` constraints give every scan port 4.0 ns outside the block. The scan flops have only an inverted output, so a chain with an odd number of inversions delivers its data inverted at ``scan_out``. The lengths and inversions were traced and shifted on the routed netlists of runs bank-06 and top-11 (runs/checks-7.txt).
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its straps run on M8 (horizontal) and M9 (vertical) over the whole L, at a pitch of 10.8 um, and the parent connects to the M9 straps. The specification's static drop limit of 3% per rail is taken inside the block, 1% in the partitions and 2% at the top, measured from the straps, so the parent's own drop to the straps must be budgeted on top of it. At full rate the 28 macros are counted at 110 mW (16 bank macros at 5 mW and 12 reorder macros at 2.5 mW). The power of the cells comes from the activity of the testbench's workload run.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its pins are the M9 straps, 1.6 um wide at a pitch of 10.8 um for each net (45 for ``VDD`` and 46 for ``VSS``), and the parent connects to them. Below them the grid has M8 (horizontal, 1.6 um) and M7 (vertical, 0.544 um) straps at the same pitch, local M5 and M6 straps over the reorder macros, and the M1 and M2 rails. Each partition is fed over its own M6 pins. The specification's static drop limit of 3% per rail is taken inside the block, 1% in the partitions and 2% at the top, measured from the M9 pins, so the parent's own drop to those pins must be budgeted on top of it. The sign-off measured 0.46% (``VDD``) and 0.37% (``VSS``) in the partition on run bank-06, and 1.32% (``VDD``) and 1.56% (``VSS``) at the top on run top-11, with ideal supplies at every M9 pin shape. At full rate the 28 macros are counted at 110 mW (16 bank macros at 5 mW and 12 reorder macros at 2.5 mW). The power of the cells comes from the activity of the testbench's workload run.
+
+Timing from the views
+---------------------
+
+The top was timed from its own Liberty views, as one instance in a parent netlist with the plain SDC of the corner, in a session that reads nothing else of the block. Its worst setup and hold there are within 0.4 ps of the port paths of the routed top under the same SDC and the flow's parasitics (22.0 ps against 22.4 ps of setup at the slow corner). The sign-off's figures for run top-11 (runs/top-signoff-5.txt, runs/signoff.csv) are lower because they cover every path inside the block and the sign-off's own extraction, with via resistance. The views show boundary paths only, so the parent must not read their slack as the block's sign-off.
+
+The Liberty views are written in ``func`` with ``scan_en`` held at 0, so they have no arcs through the scan chains. Shift timing of the scan ports in a parent must therefore come from the ``shift`` SDC and the block's own sign-off, which met shift at every corner (runs/top-signoff-5.txt).
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout.
+``make views`` builds every view of both levels from their final routed databases into ``build/xbar_bank/views`` and ``build/xbar/views``. The views described here come from run bank-06 (partition) and run top-11 (top), on the commit named in the generated figures. Each step has a content hash like the layout stages, so a view is written again only when an input changes.
 
-=========  ========================================================================================
-view       contents
-=========  ========================================================================================
-GDS        the assembled block with the four partitions merged, and the partition alone
-LEF        the abstract of the block, and of the partition
-Liberty    one view per corner, slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C), in ``func``
-netlist    the routed Verilog netlist, with the scan chains stitched
-SPEF       the extracted parasitics of the routed block, per corner
-SDC        the block's constraints, one file for each of ``func`` and ``shift``
-=========  ========================================================================================
+.. list-table::
+   :header-rows: 1
 
-The bank and reorder macros have typical timing views only. Every figure that rests on them is an estimate, including the timing arcs of the block's Liberty views that pass through a macro, the timing of paths into and out of the macros, and the macros' power.
+   * - file (``xbar``, and ``xbar_bank`` alike)
+     - contents
+   * - ``xbar.gds``
+     - the routed top with the four partitions' GDS merged in (the partition's own GDS for ``xbar_bank``)
+   * - ``xbar.lef``
+     - the abstract: pins, and obstructions on every used layer over the L only
+   * - ``xbar_ss.lib``, ``_tt``, ``_ff``
+     - timing models at the slow, typical and fast corners in ``func``, each written in a session of its own from the SDC without ``set_driving_cell``
+   * - ``xbar.v``
+     - the routed netlist, with the scan chains stitched and without fill
+   * - ``xbar.spef``
+     - the flow's extraction of the routed block (top-level nets only for ``xbar``)
+   * - ``xbar_ss.spef``, ``_tt``, ``_ff``
+     - links to ``xbar.spef``, one name for each corner
+   * - ``xbar_func_ss.sdc`` and so on
+     - the block's constraints in plain numbers, one file for each mode (``func``, ``shift``) and corner
+
+The kit has one set of extraction rules with one corner, so the flow's extraction gives one SPEF, and it stands for all three corners. The flow extracts without via resistance. The sign-off command extracts the layout once more with its own via resistances (17.2 ohm a cut on V1 to V3, down to 6.3 on V8 and V9) and uses that one file at every corner, so its per-corner files are identical copies. The Liberty views are timed on the flow's SPEF. A parent that needs the sign-off's parasitics takes them from the sign-off run's ``parasitics`` folder.
+
+The project's SDC counts its port budgets from the mean clock arrival at the registers, through the sign-off command's helper. The plain SDC resolves that reference: at each corner the helper's reference register is found on the routed database with its parasitics, and each input delay becomes the budget plus that register's late (``-max``) or early (``-min``) clock arrival, and each output delay the budget less its early (``-max``) or late (``-min``) arrival. The delays then count from the clock at the block's clock port, as the Liberty views do, and the file reads in any timer without the helper. Because the arrival differs by corner, the plain SDC comes in one file for each mode and corner, to be read with the Liberty view of the same corner. Values are in ps and fF, and each file names its reference register and arrivals in its header.
+
+Each plain SDC is read again in a fresh session on the routed database, without the helper, and its port slacks are compared with those under the project's SDC. With the timer's clock reconvergence credit switched off in both sessions, every port of both levels agrees within 0.01 ps in both modes and at every corner. With the credit on, inputs still agree, but outputs lose the credit that the project's SDC takes for the clock path shared with its reference register, up to 59.7 ps at the top and 25.3 ps in the partition. That credit is a property of the reference register rather than of the parent's flop, so the plain SDC is the more honest one for the parent, and the check holds it to never being more optimistic.
+
+The bank and reorder macros have typical timing views only. Every figure that rests on them is an estimate, including the timing arcs of both levels' Liberty views that pass through a macro (the partition's macro paths and therefore its views at every corner), the timing of paths into and out of the macros, the macros' power, and the top's slack figures above.
+
+Rebuilding
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it rebuilds
+   * - ``make views``
+     - every view of both levels, the abstracts' check against the outlines and the plain SDCs' slack check
+   * - ``make bank-views``
+     - the partition's abstract and Liberty views
+   * - ``make xbar-views``
+     - the top's abstract, Liberty views, netlist and SPEF
+   * - ``make bank-gds``
+     - the partition's GDS
+   * - ``make xbar-gds``
+     - the top's GDS with the partitions merged
+   * - ``make check-abstract``
+     - the abstracts against the routed outlines
+   * - ``make check-abstract-cases``
+     - the abstract check on three spoilt abstracts, each of which must fail
+   * - ``make integration-figures``
+     - the figures below (``doc/integration_figures.rst``), from the views and the top's sign-off report
+
+``make integration-figures`` reads the sign-off report of the top from ``INTEGRATION_SIGNOFF`` (by default the top's whole sign-off run) and names the runs given in ``INTEGRATION_RUNS``. It writes the tables below again from the build, so they follow a new build without hand edits.
+
+Measured figures
+----------------
+
+.. include:: integration_figures.rst

@@ -2,10 +2,12 @@ source flow/top/settings.tcl
 
 # The driving cell of the clock port would be counted into every arc of the
 # model, so the views are timed from a copy of the SDC without drivers.
+# The copy is kept beside the logs, out of the views for the parent.
 set views $::env(XBAR_DIR)/views
-file mkdir $views
+file mkdir $views $::env(XBAR_DIR)/views_sdc
+set liberty_sdc $::env(XBAR_DIR)/views_sdc/xbar_liberty_$::env(XBAR_VIEWS_CORNER).sdc
 set source [open $::env(XBAR_SDC)]
-set copy [open $views/xbar_views.sdc w]
+set copy [open $liberty_sdc w]
 foreach line [split [read $source] \n] {
   if {![string match *set_driving_cell* $line]} {
     puts $copy $line
@@ -13,7 +15,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
-set ::env(XBAR_SDC) $views/xbar_views.sdc
+set ::env(XBAR_SDC) $liberty_sdc
 
 # one corner a session, since a model written with several corners loaded
 # takes the slow clock-to-output at every corner
@@ -22,6 +24,10 @@ set corners [dict get {ss slow tt typical ff fast} $tag]
 set previous final.odb
 set ::clock_tree_built 1
 source flow/top/open.tcl
+# The SDC picks its reference register from clock arrivals with wires, and a
+# load that it sets is timed wrongly until the parasitics are read again.
+read_spef $::env(XBAR_DIR)/final.spef
+read_constraints
 read_spef $::env(XBAR_DIR)/final.spef
 
 if {$tag eq "ss"} {
