@@ -49,13 +49,13 @@ The plan was checked against the requirements before design work by working conc
    * - R8
      - The outline had no room for the DRAM channel. Three quarters of a 480 um height held two 175 um partitions and left 10 um for both the column gap and the channel, against about 12 um needed for 294 wires on M4 and M6.
      - serious
-     - The column gap (6 um) and the DRAM channel (12 um) are fixed first, and the height follows, about 496 um.
-     - floorplan check in CI, and global route of the top without overflow
+     - The column gap (6 um) and the DRAM channel (12 um) are fixed first, and the height follows, about 496 um. As built on run top-10, with the partitions moved onto the top's tracks, the column gaps are 5.92 um, the DRAM channel 11.76 um and the height 494.64 um.
+     - floorplan check in CI; channel widths and cells in the channels on the routed top (runs/measure-4.txt); the top's global route on run top-10 left 6 tracks over capacity, which the detailed route cleared with no violation (runs/top-10-rob-grid.rst)
    * - R9
      - The cell estimates did not close. The partition's flops alone were 9,300, which left about 1,000 um\ :sup:`2` for all other cells at 48% in 120 x 175 um. A realistic count was 28,000 to 30,000 cells.
      - serious
-     - The estimates were corrected (partition about 29,000 cells, spine about 17,000) and the partition widened to about 135 x 176 um. ``BANKS_PER_PART`` stays at 4, since 2 cannot meet the throughput target.
-     - first synthesis cell count of each level, and the partition's utilization in the floorplan check in CI
+     - The estimates were corrected (partition about 29,000 cells, spine about 17,000) and the partition widened to about 135 x 176 um. ``BANKS_PER_PART`` stays at 4, since 2 cannot meet the throughput target. The frozen RTL synthesizes to 53,028 cells in the partition and 39,873 in the spine, and the floorplan now sizes the partition from its synthesized cells: 210.55 x 176.04 um, 72,613 cells routed at 48.3% (runs/bank-05-outline.rst).
+     - synthesized cell count of each level (Plan, section Cells) and the sign-off's size check (runs/bank-signoff-4.txt, runs/top-signoff-4.txt); the partition's utilization in the floorplan check in CI and on the routed layout (runs/measure-4.txt)
    * - R10
      - ``scan_en``, timed in ``func`` as a 0.330 ns input, had to reach about 10,000 pins up to 740 um from its pin in 580 ps.
      - moderate
@@ -89,5 +89,5 @@ The plan was checked against the requirements before design work by working conc
    * - 16
      - The partition's sign-off missed setup by 11.9 ps on the take path. ``ret_take`` enabled the return lane's clock gate, whose copies are clocked 105 ps before the lane registers and need 65 ps of setup, out of the 0.31 ns that the take path leaves inside the partition.
      - serious
-     - Fixed in the RTL. The return lane registers load through an enable at their own clock, so the path ends at a register's setup check. Placed at the slow corner the partition then has 25.3 ps to spare. The routed layout and its sign-off have not been rerun on this RTL.
-     - partition sign-off, setup in ``func`` at the slow corner
+     - Fixed in the RTL (``b7c8518``). The return lane registers load through an enable at their own clock, so the path ends at a register's setup check. Placed at the slow corner the partition then had 25.3 ps to spare, and routed +10.5 ps (runs/bank-04-return-lane-enable.rst). On the outline of run bank-05 the flow's final setup slack is +7.0 ps, and the partition's whole sign-off passed with setup +6.1 ps and hold +9.6 ps at the worst corner of both modes. With the budgets split again, run bank-06 passed its whole sign-off with setup +7.3 ps and hold +8.9 ps, and flat across both routed levels ``ret_take`` reaches the partitions' pins at 521.3 ps against its budget of 600 ps, and ``ret_valid`` uses 647.7 ps of its 0.70 ns outside (runs/bank-06-budgets.rst).
+     - partition sign-off, setup in ``func`` at the slow corner (runs/bank-signoff-6.txt)

@@ -78,57 +78,59 @@ The input skid buffer has two entries, because ``P_req_ready`` comes from a flop
 Floorplan
 ---------
 
+The floorplan follows from the cell counts of the frozen RTL. The floorplan stage of each level computes its outline from the synthesized netlist and the level's settings (flow/bank/settings.tcl, flow/top/settings.tcl and flow/top/plan.tcl). Every figure below is from the layouts as built, with the origin at the lower-left corner of the die. The outlines and regions are those of runs bank-06 and top-11, which keep the floorplans of bank-05 and top-10, and the cell counts are theirs. runs/plan-as-built.rst records how the figures moved from the first plan's estimates to these.
+
+Cells
+~~~~~
+
+The tables count the standard cells of each level by unit, in the synthesized netlist and in the routed one. A unit is the first level of an instance name. Synthesis and repair leave most cells without a hierarchical name, so tests/cell_table.py gives each such cell the unit of the named cells that its output reaches, or else the unit of the named cells that drive it. Cells that reach several units and are driven by several count as between units. The partitions are counted once, at their own level.
+
+.. include:: cells.rst
+
+The specification estimates about 21,000 cells for a partition and 16,000 for the spine, and its limits allow twice that, 42,000 and 32,000. Synthesis gives 53,028 and 39,873. Both passed the sign-off's size check, which allows 1.5 times the limits (63,000 and 48,000) and counts the cells without buffers and ties. A quarter of the partition's cells are flops, 14,137 of them: the 72 slots of about 147 bits (2,103 flops in each bank unit for its 12 dedicated slots, its arbiter and its slot queues, and 3,576 in the 24 shared slots), the six return lanes with their age order (1,236), and the input registers at the pins (913). Most of the 33,050 other cells are wide selects over 128-bit beats, built mostly from AND-OR cells: in each bank unit the write data and row in front of its SRAM, chosen from every slot that can hold a beat for it, in the shared slots the read data from the four banks, and in the return stage each port's choice among its slots. The 5,697 buffers and inverters are nearly all inverters (5,598), since the flops have only an inverted output. The spine's 39,873 cells are six stations of about 5,670 each, with 1,348 flops apiece in the skid buffer, the issue logic and its credits, the tag queue, the reorder valid bits and the output FIFO, and the hub's 5,397, with 1,771 flops, most of them in its six lane registers and six take registers.
+
+Routing adds buffers, inverters and clock cells, 18,551 in the partition and 23,949 at the top, and changes little of the logic. In the partition they are chiefly 5,868 hold buffers, most of them between the input pins and the input registers, 8,492 repair buffers, 1,639 port buffers, and about 2,600 more clock cells: the 144 clock gates become copies, one for each group of at most 16 registers, fed by 2,010 clock buffers. At the top, the 8,910 hold buffers go mostly to the stations' input paths, and most of the 6,716 repair buffers and 5,119 slew buffers to the hub's lanes, which cross the spine to and from the partitions (section Bus plan). The hub therefore routes 14,446 cells against its 5,397 synthesized. These counts are of runs bank-06 and top-11, by instance name in the routed netlists.
+
 Partition
 ~~~~~~~~~
 
-The first plan estimated a partition at about 29,000 cells with 54 slots, against the requirement's estimate of 21,000. About 9,300 of them are flops: the slots, six return lane registers of 140 bits, and the arbiters' deficits, pointers and slot queues. The other cells are the slots' input decode and enables, a select of write data and row in front of each SRAM, the first return stage's select for each port, and hold buffers on the SRAM inputs. The 12 slots added by the sizing model bring about 1,760 flops and widen the SRAM select from 18 to 30 inputs (six ports with five slots each) and the return select from 9 to 11, which raises the estimate to about 35,000 cells. The first synthesis gives the real count, and the floorplan is set again from it. The first synthesis of the partition, with 66 slots, gave 43,080 cells, 11,977 of them flops, and the placed partition held 50,752 cells with taps, port and repair buffers in 170.75 x 176.04 um. With 72 slots and the input registers it placed 61,875 cells in 189.65 x 176.04 um at 50.3%, and routed 71,427 (runs, bank-04). Clock-gate copies, hold buffers and repair added 11% to the cell area after placement, which took the routed utilization to 53.4%. The floorplan now sizes the outline for 48% after that growth, and the partition is 210.55 x 176.04 um, with 72,613 cells routed at 48.3% (runs, bank-05). The spine's synthesis gave 39,873 cells, against the plan's 17,000, most of them in the six stations (about 5,000 each). The specification's limits plan 42,000 cells for a partition and 32,000 for the spine, and the netlists of the first routes at both levels passed the sign-off command's size check, which allows 1.5 times that.
+The partition is 210.55 x 176.04 um, with a core of 208.39 x 173.88 um inside margins of 1.08 um. The height holds the two bank macros of a column, 2 x 84.0 um, with their halos and the edge rows. The floorplan stage sets the width: the synthesized cells with their scan twins and 1,762 port buffers take 10,048.3 um\ :sup:`2` and the four bank macros 5,617.9 um\ :sup:`2`. Times the growth from the placed to the routed cells, 1.11 (``routed_growth``), over the target utilization of 48% and the core height, this gives (10,048.3 + 5,617.9) x 1.11 / 0.48 / 173.88 = 208.35 um, rounded up to the 0.054 um site. Routed, the partition holds 71,579 cells besides taps and fill, 9.7% of them SLVT, and cells, taps and macros fill 48.1% of its core (run bank-06).
 
-===========  =======================  ===============  ===================  ===============  ===================
-item         area each                count, 54 slots  area, 54 slots       count, 66 slots  area, 66 slots
-===========  =======================  ===============  ===================  ===============  ===================
-scan flops   0.36 um\ :sup:`2`        9,300            3,400 um\ :sup:`2`   11,100           4,000 um\ :sup:`2`
-other cells  about 0.12 um\ :sup:`2`  19,700           2,400 um\ :sup:`2`   24,000           2,900 um\ :sup:`2`
-bank macros  16.72 x 84.0 um          4                5,620 um\ :sup:`2`   4                5,620 um\ :sup:`2`
-total                                                  11,400 um\ :sup:`2`                   12,500 um\ :sup:`2`
-===========  =======================  ===============  ===================  ===============  ===================
+The four SRAMs stand in two columns near the edge away from the spine, at x = 1.08 um (MY) and x = 28.62 um (R0) in the partition's own coordinates, with rows at y = 6.48 and 90.72 um. Their pins are on one long side on M4, so both columns face the 10.8 um bank-logic channel between them, which holds the arbiters, the write selects and the hold buffers. The slots and the return stage fill the rest of the partition toward the spine edge.
 
-Utilization is counted as cells and macros over the partition's area. At 48% the partition needs about 23,750 um\ :sup:`2` with 54 slots and about 26,100 um\ :sup:`2` with 66. Two macros stacked in a column take 2 x 84.0 = 168 um, and 4 um at each end for the 2 um macro halo and the edge rows make the height 176 um. The width is then 23,750 / 176 = 135 um in the first plan, and about 148 um with 66 slots.
-
-The four SRAMs stand in two columns near the edge away from the spine. Their pins are on one long side on M4, so the column nearer the far edge is flipped (MY) and both columns face the bank-logic channel between them, which holds the arbiters, the write selects and the hold buffers. The slots and the return stage fill the rest of the partition toward the spine edge.
-
-Every signal pin is on the spine edge, on M4 and M6, grouped by port. There are about 1,760 of them: 888 request bits, 840 return bits, 24 weight bits, six ``ret_take`` bits, and the clock, reset and scan pins. At every second track of M4 (0.048 um pitch) and M6 (0.064 um pitch) the edge takes 18.2 pins a micron, so the pins need about 97 um of the 176 um edge. They are spread over the 60% of the edge nearest the die's middle. The six ``ret_valid`` and six ``ret_take`` pins sit at the end nearest the hub to keep the take loop short. No partition carries a feedthrough.
+Every signal pin is on the spine edge, on M4 and M6, grouped by port. There are 1,763 of them: 888 request bits, 840 return bits, 24 weight bits, six ``ret_take`` bits, and the clock, reset and scan pins. At every second track of M4 (0.048 um pitch) and M6 (0.064 um pitch) they take the edge from y = 2.03 to 105.30 um, 59% of its 176.04 um, starting at the end that lies next to the column gap in every copy. The six ``ret_valid`` and ``ret_take`` pairs come first, at that end, and the clock, reset and scan pins stand in the middle. No partition carries a feedthrough.
 
 Die
 ~~~
 
-The partitions stand in two columns of two, as mirrored pairs on either side of a vertical spine: ``u_bank0`` upper left in R0, ``u_bank1`` upper right in MY, ``u_bank2`` lower left in MX and ``u_bank3`` lower right in R180. The lower-right corner, 40% of the width and a quarter of the height, is a notch for the DRAM PHY and its bumps, and ``u_bank3`` stands directly above it.
+The partitions stand in two columns of two, as mirrored pairs on either side of a vertical spine: ``u_bank0`` upper left in R0, ``u_bank1`` upper right in MY, ``u_bank2`` lower left in MX and ``u_bank3`` lower right in R180. The lower-right corner is a notch for the DRAM PHY and its bumps, and ``u_bank3`` stands directly above it.
 
-Below the hub the spine carries the request and take lanes of the four ports that sit in the band, about 1,200 wires. A 70 um spine has 1,458 tracks on M5 and 1,093 on M7, so these wires take about 47% of them and leave the rest to the stations' own wiring and the repeaters. The width of the die is 2 x 135 + 70 = 340 um.
+The width is two partitions and the spine, with 1.08 um at each edge. The spine is set at 70 um, which gives 1,458 tracks on M5 and 1,093 on M7 for the lanes between the stations, the hub and the partitions, and the right column starts on the site grid at 1.08 + 210.55 + 69.98 = 281.61 um. The die is 281.61 + 210.55 + 1.08 = 493.24 um wide. The notch takes everything right of the spine, 211.63 um, 42.9% of the width.
 
-The column gap and the DRAM channel are fixed before the height. Three quarters of the height hold the DRAM channel, two partitions and the gap, 12 + 176 + 6 + 176 = 370 um, with 2 um to the top edge. So 0.75 H = 372 um, and H = 496 um. The notch is 0.40 x 340 = 136 um wide and 0.25 x 496 = 124 um high, and the die is 340 x 496 um less the notch, about 151,800 um\ :sup:`2`. The table gives these first numbers, with the origin at the lower-left corner. With the 148 um partitions that 66 slots need, the same derivation gives a die of about 366 x 496 um with a notch of about 146 x 124 um. First synthesis corrects the cell counts, and the outline is set from them before it is frozen. With the partition at 210.55 um the die is 493.24 x 494.64 um less a notch of 211.63 x 123.66 um (runs, top-08).
+The height follows from the notch's share of a quarter. Above the notch stand the DRAM channel (12 um), two partitions, the column gap (6 um) and the top margin, 12 + 2 x 176.04 + 6 + 1.08 = 371.16 um, which must be three quarters of the height. The notch is therefore 371.16 / 3 = 123.72 um high, 123.66 um on the row grid, and the core ends on the row grid 1.08 um below the die's top edge at 494.64 um. Each partition then moves down by less than one common period of the M4 and M6 tracks, to put its pins on the top's tracks, which leaves the DRAM channel 11.76 um and the column gaps 5.92 um. The die is 493.24 x 494.64 um, 243,974 um\ :sup:`2` in its bounding box, and 217,805 um\ :sup:`2` less the notch.
 
-================================================  ====================  ==========
-region                                            x (um)                y (um)
-================================================  ====================  ==========
-notch                                             204 to 340            0 to 124
-band, below the partitions and left of the notch  0 to 204              0 to 136
-DRAM channel                                      204 to 340            124 to 136
-``u_bank2``, ``u_bank3``                          0 to 135, 205 to 340  136 to 312
-column gap                                        0 to 135, 205 to 340  312 to 318
-``u_bank0``, ``u_bank1``                          0 to 135, 205 to 340  318 to 494
-spine                                             135 to 205            136 to 496
-================================================  ====================  ==========
+================================================  ==================================  ================
+region                                            x (um)                              y (um)
+================================================  ==================================  ================
+notch                                             281.61 to 493.24                    0 to 123.66
+band, below the partitions and left of the notch  0 to 281.61                         0 to 135.42
+DRAM channel                                      281.61 to 493.24                    123.66 to 135.42
+``u_bank2``, ``u_bank3``                          1.08 to 211.63, 281.61 to 492.16    135.42 to 311.46
+column gap                                        1.08 to 211.63, 281.61 to 492.16    311.46 to 317.38
+``u_bank0``, ``u_bank1``                          1.08 to 211.63, 281.61 to 492.16    317.38 to 493.42
+spine                                             211.63 to 281.61                    135.42 to 494.64
+================================================  ==================================  ================
 
-The top level holds the plan's estimate of about 17,000 cells (the specification's limits plan 32,000) and the 12 reorder macros, about 6,800 um\ :sup:`2` in the 56,700 um\ :sup:`2` left around the partitions. Its utilization of about 12% is set by the partitions and the notch, and leaves room for repeaters and hold buffers.
+The top holds 39,873 synthesized cells and 63,822 routed ones besides taps and fill, none of them SLVT, 8,422 um\ :sup:`2` in the sign-off's count (run top-11), and the 12 reorder macros, 3,371 um\ :sup:`2`. Together they fill 17% of the 69,547 um\ :sup:`2` that the partitions and the notch leave. That share is set by the partitions and the notch, and it leaves room for the repeaters and hold buffers.
 
-The hub sits in the middle of the spine at the height of the column gap, between the inner ends of the four partitions, where the lanes to all four are shortest. The weight copy sits beside it. The host and CPU stations, with their four reorder macros, sit at the top of the spine under their pins. The NAND and LDPC stations sit in the band toward the foot of the spine, above their pins on the bottom edge. The DRAM station sits at the band's corner by the notch, with its pins at the west end of the notch's top edge. The APB registers and the reset block sit at the left of the band by the APB pins.
+Each unit's cells stand near the pins they serve. The host and CPU stations fill the top of the spine, from y = 349 to 490 um, with their four reorder macros at its edges. The NAND and LDPC stations fill the band from x = 123 to 254 um, up to about y = 187 um, with their six reorder macros on the bottom edge above their pins. The DRAM station stands at the band's right end beside the notch and reaches up into the foot of the spine, from y = 60 to 184 um, with its two reorder macros against the notch's left edge and its pins at the west end of the notch's top edge. The hub has no block of its own. Each port's lane register and take register stand by that port's station: the host's and CPU's at y = 336 to 455 um, the NAND, LDPC and DRAM ports' around the foot of the spine, between y = 47 and 238 um. The lanes therefore cross the spine between the hub and the partitions, not between the stations and the hub. The weight copy stands in the spine at x = 227 to 236 um and y = 247 to 271 um, between the lower partitions' pins, together with the APB block's weight registers and the load handshake. The APB block's pin registers stand at the left end of the band by the APB pins, within 10 um of the left edge. The reset synchronizers stand near the band's top edge, the stretched core reset at the foot of the spine, and the pipeline stages along the spine (x = 216 to 274 um, y = 135 to 369 um). The figures are from the top's final DEF (tests/floorplan_regions.py) and give the middle 90% of each group of registers.
 
 Channels
 ~~~~~~~~
 
-The DRAM channel, 12 um between the notch's top edge and ``u_bank3``, carries the 294 DRAM port signals (154 in, 140 out) from their pins to the DRAM station. In 12 um, M4 offers 250 tracks and M6 offers 187, so the wires take 67% of the 437 tracks.
+The DRAM channel lies between the notch's top edge and ``u_bank3``, 11.76 um high, with about 245 tracks on M4 and 183 on M6. The DRAM port's 294 pins (154 in, 140 out) stand at the channel's west end, from x = 282.1 to 300.8 um on the notch's top edge, so the port's wires cross at most about 20 um of the channel to the DRAM station west of it.
 
-The column gap, 6 um between the two partitions of a column, carries no bus, since every partition pin is on the spine edge. It holds the 2 um halos of both partitions and 2 um between them, and its 218 tracks on M4 and M6 stay free. Both channels are within the specification's 12 um for plain channels between partitions.
+The column gap, 5.92 um between the two partitions of a column, carries no bus, since every partition pin is on the spine edge. Both channels hold no cells and are within the specification's 12 um for plain channels between partitions (runs/measure-4.txt).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -138,16 +140,18 @@ The RTL is frozen at commit ``b7c8518``. A later change to it needs a reason fro
 =========  ================================================  ================================================
 level      outline (um)                                      utilization, routed
 =========  ================================================  ================================================
-partition  210.55 x 176.04, core 208.39 x 173.88             48.3% of the core (cells, taps and macros)
-top        493.24 x 494.64 less a notch of 211.63 x 123.66   set by the partitions and the notch
+partition  210.55 x 176.04, core 208.39 x 173.88             48.1% of the core (cells, taps and macros)
+top        493.24 x 494.64 less a notch of 211.63 x 123.66   17% of the area outside the partitions and the notch (cells and macros)
 =========  ================================================  ================================================
 
-The partition's figure is from runs, bank-05, and the top's from runs, top-10.
+The partition's figure is from runs, bank-06, and the top's from runs, top-11.
 
 Bus plan
 --------
 
-Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at about every 100 um inserted at placement. Lengths are the plan's estimates from the first floorplan, measured from the launching flop to the capturing one. The budget is the part of the 0.938 ns cycle given to the wire and its repeaters. Placed timing at the slow corner checks every row. The last column gives the worst setup slack of each bus on the routed top of run top-10 at the slow corner (runs/buses-2.txt, ``make measure-buses``), with the top's extracted wires and the partitions by their timing views, and the distance from launch to capture where the bus is long. The slack of the lanes into and out of the partitions rests on the partitions' timing views, and the flat figures at their pins are under Budgets.
+Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at about every 100 um inserted at placement. The wires, stations, repeaters, layers, routes and budgets are the plan's. The lengths are measured on the routed top of run top-10, from the launching pin to the capturing one along x and y, over the worst path into each of the bus's ends, and the table gives their range. A partition pin ends or starts the lanes into and out of the partitions. The last column gives the worst setup slack of each bus at the slow corner, with the top's extracted wires and the partitions by their timing views. Both come from tests/bus_slack.tcl (``make measure-buses``, runs/buses-3.txt). These figures are of top-10 with the budgets that bank-05 had, and runs/measure-5.txt gives the slacks of top-11. The slack of the lanes into and out of the partitions rests on the partitions' timing views, and the flat figures at their pins are under Budgets.
+
+Since the hub's lane and take registers of each port stand by that port's station (section Floorplan), the request lanes from the stations to the hub are short, and the long hops are the lanes from the hub to the partitions and back.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +171,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - 1
      - M5, M7
      - spine
-     - 160
+     - 1 to 39 (host), 1 to 74 (CPU)
      - 0.45 ns, with 0.40 ns for the station's issue logic
      - +345.3 ps (host), +353.9 ps (CPU)
    * - request lanes, NAND and LDPC, station to hub
@@ -176,7 +180,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - 2 to 3
      - M5, M7
      - band, then spine
-     - 230 to 300
+     - 1 to 184 (NAND0), 1 to 92 (NAND1), 1 to 77 (LDPC)
      - 0.45 ns, with 0.40 ns for the station's issue logic
      - +289.9 to +324.9 ps
    * - request lane, DRAM, station to hub
@@ -185,7 +189,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - 2
      - M5, M7
      - spine
-     - 210
+     - 1 to 38
      - 0.45 ns, with 0.40 ns for the station's issue logic
      - +289.0 ps
    * - hub to the four partitions
@@ -194,8 +198,8 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - 1 where over 100 um
      - M4, M6
      - spine, to the spine edge
-     - 40 to 140
-     - 0.55 ns outside the partition
+     - 5 to 359
+     - 0.63 ns outside the partition
      - +75.9 ps over 311 um
    * - return lanes, partition to hub
      - 140 a port, 840 a partition
@@ -203,8 +207,8 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - 1 where over 100 um
      - M4, M6
      - spine
-     - 40 to 140
-     - 0.61 ns outside the partition
+     - 25 to 412
+     - 0.70 ns outside the partition
      - +27.7 ps over 282 um
    * - take path, ``ret_valid`` to the hub and ``ret_take`` back
      - 6 each way a partition
@@ -212,8 +216,8 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - none
      - M4, M6
      - spine, at the inner end of the pins
-     - about 50 each way
-     - 0.30 ns in the hub, between the partition's pins
+     - 0 to 81 between the partitions' pins
+     - 0.39 ns in the hub, between the partition's pins
      - +100.4 ps
    * - take register to station
      - 142 a port
@@ -221,7 +225,7 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - as the request lane of the port
      - M5, M7
      - spine, and the band for four ports
-     - 160 to 300
+     - 1 to 332: host 13 to 173, CPU 11 to 157, NAND0 2 to 332, NAND1 17 to 265, LDPC 23 to 193, DRAM 1 to 117
      - 0.45 ns, with 0.40 ns for the station's reorder write or bypass
      - +60.8 ps (NAND0, 263 um) to +137.7 ps (DRAM)
    * - weights, weight copy to the partitions
@@ -230,47 +234,47 @@ Every spine bus is a one-cycle hop from a flop to a flop, with repeaters at abou
      - none
      - M4, M6
      - spine
-     - 40 to 140
-     - 0.55 ns outside the partition
+     - 22 to 203
+     - 0.63 ns outside the partition
      - +90.2 ps over 162 um
    * - weight load, APB registers to the weight copy and back
-     - 27
+     - 27: 24 weight bits and the request, the acknowledge and the core's running flag back
      - synchronizer at the receiving end
      - 3
      - M5, M7
      - band, then spine
-     - about 400
+     - 1 to 15 into the core, 1 back; inside the APB block, 2 to 359 from its pin registers to its weight registers
      - the specification's crossing bound of 0.938 ns
-     - not measured by this table
+     - +708.8 ps into the core, +770.0 ps back, against the bound; +8,540.8 ps inside the APB block on ``apb_pclk``
    * - reset pipelines, reset block to each unit
      - 12
      - two stages, then the unit's own register
      - 1 to 2 a hop
      - M5, M7
      - band, then spine
-     - up to 550 in three hops
-     - one cycle a hop, 0.55 ns outside the partition
-     - +372.1 ps into the partitions
+     - 13 to 299 in three hops, the first up to 274, the others up to 20
+     - one cycle a hop, 0.63 ns outside the partition
+     - +233.6 ps on the first hop (266 um), +372.1 ps into the partitions
    * - APB, pins to the APB registers
      - 81
      - pin flops
      - none
      - M4, M6
      - band
-     - under 50
+     - 3 to 28 in, 4 to 9 out
      - 4.5 ns outside the pins
-     - not measured by this table
+     - +5,274.5 ps in, +5,242.8 ps out
    * - DRAM port, pins to the DRAM station
      - 294
      - pin flops
      - none
      - M5, M7 at the pins, M4, M6 in the channel
      - DRAM channel
-     - about 40
+     - 11 to 80 in, 16 to 54 out
      - 0.330 ns outside the pins
      - +84.6 ps in, +257.6 ps out
 
-The 12 reset pipelines go to the six stations, the four partitions, the hub and the weight copy. The placer spreads each pipeline's stages along its route.
+The 12 reset pipelines go to the six stations, the four partitions, the hub and the weight copy. The placer spreads each pipeline's stages along its route, and the first hop, from the stretched reset at the foot of the spine, is the long one.
 
 Budgets
 -------
@@ -278,18 +282,24 @@ Budgets
 Partition ports
 ~~~~~~~~~~~~~~~
 
-The partition's budgets are set as input and output delays in its constraints. "Outside" is the part of the 0.938 ns period that lies outside the partition, and "inside" what is left to the partition after the 28 ps setup uncertainty.
+The partition's budgets are set as input and output delays in its constraints, counted from the mean clock arrival at its registers. "Outside" is the part of the 0.938 ns period that lies outside the partition, and "inside" what is left to the partition after the 28 ps setup uncertainty. A lane hop outside is the hub register's clock offset from the partition's mean, its clock-to-output and the wire with its repeaters. Inside it is the port buffer, the wire to the input register and any hold buffers, or for a return lane the register's clock-to-output, an inverter and the port buffer.
 
-================================  =========  ================  ================  ============================================
-ports                             direction  outside (ns)      inside (ns)       outside, flat, worst pin (ns)
-================================  =========  ================  ================  ============================================
-``req_*``, ``weight``, ``rst_n``  in         0.55              0.36              0.608 (``req_data``), 0.567 (``req_bank``)
-``ret_*``                         out        0.61              0.30              0.681 (``ret_valid``), 0.629 (``ret_data``)
-``ret_take``                      in         0.60              0.31              within budget
-``scan_in``, ``scan_out``         in, out    4.0 in ``shift``  6.0 in ``shift``  within budget
-================================  =========  ================  ================  ============================================
+================================  =========  ================  ================  ===============
+ports                             direction  outside (ns)      inside (ns)       hold outside
+================================  =========  ================  ================  ===============
+``req_*``, ``weight``, ``rst_n``  in         0.63              0.28              at least 0
+``ret_*``                         out        0.70              0.21              at least -20 ps
+``ret_take``                      in         0.60              0.31              at least 0
+``scan_in``, ``scan_out``         in, out    4.0 in ``shift``  6.0 in ``shift``  at least 0
+================================  =========  ================  ================  ===============
 
-Every lane runs from a flop in the hub to a flop in the partition, or back, except the take path. The take path leaves the return lane register, passes the hub's round robin and comes back as ``ret_take`` to gate the same register's load, all in one cycle. Its split is 0.30 ns in the partition to its pins, 0.30 ns in the hub from ``ret_valid`` at the pins to ``ret_take`` at the pins, and 0.31 ns in the partition to the register, which with the uncertainty makes up the period. ``scan_en`` is held by case analysis and has no budget. Flat timing of both levels with extracted parasitics is the final check of every split. On the routed pair of runs bank-05 and top-10, on the sign-off command's extraction, flat timing met setup by 18.2 ps and hold by 9.6 ps, but ``req_data``, ``req_bank``, ``req_rob``, ``req_row``, ``ret_valid`` and ``ret_data`` cross the partition's pins later than their budgets allow, and the minimum outside delay of ``ret_data`` is -5.1 ps against a floor of 0. The figures are in runs/flat-timing-4.txt. The budgets are to be set again from these paths.
+The request split follows the longest hop. The hub's lane register of each port stands by its station, and the lanes of the band's ports reach the upper partitions over about 300 um. On the flat paths of runs bank-05 and top-10 the hub's request registers were clocked up to 73 ps after the partition's mean, and the worst ``req_data`` pin was reached 608 ps after it, against the 550 ps first planned. The partition's own side needs about 0.27 ns, mostly a port buffer that drives up to 100 um to the input register and the hold buffers behind it, because the input register is clocked at or after the mean while the hub's register can launch 25 ps after it at the fast corner. A split of 0.64 ns outside left the partition 7.6 ps short on ``req_data`` after routing, and still 7.2 ps short with a setup target of 20 ps at the tree and the global route (runs, bank-06), so the split is 0.63 ns.
+
+The return split follows the take select. ``ret_valid`` decides in the hub which partition's beat each port takes, and after the hop that select fans out to the 140 bits of the take register, which on the flat paths of bank-05 and top-10 took ``ret_valid`` to 681 ps outside against the 610 ps planned. The partition's side is the return register's clock-to-output, one inverter and the port buffer, about 0.19 ns. The hub's take registers are clocked after the partition's mean, so the hold outside is short, and a return lane must hold its value 20 ps after the edge.
+
+Every lane runs from a flop in the hub to a flop in the partition, or back, except the take path. The take path leaves the return lane register, passes the hub's round robin and comes back as ``ret_take`` to gate the same register's load, all in one cycle. Its split is 0.21 ns in the partition to its pins, 0.39 ns in the hub from ``ret_valid`` at the pins to ``ret_take`` at the pins, and 0.31 ns in the partition to the register, which with the uncertainty makes up the period. ``scan_en`` is held by case analysis and has no budget.
+
+Flat timing of both levels with extracted parasitics is the final check of every split (``make flat-timing``). It takes the top's port budgets from the top's own registers, as the top's sign-off does, and each partition pin's arrival or required time from the partition's own mean. On runs bank-06 and top-11, on the sign-off command's extraction, flat timing meets setup by 14.4 ps and hold by 8.9 ps, and every partition pin lies within its budget. The worst pins are ``req_data`` at 624.6 ps (0.63 ns), ``ret_data`` at 654.8 ps (0.70 ns) and, on hold, ``ret_data`` at 4.7 ps (at least -20 ps in ``func``, 0 in ``shift``). The request split has about 5 ps to spare on each side. The longest request hop, from a lane register that stands by its station to an upper partition, is the cause, and runs/bank-06-budgets.rst records a region for the lane registers that overflowed the global route.
 
 IR drop
 ~~~~~~~
@@ -402,10 +412,14 @@ run                     stimulus and check
 ``+test=apb_reset``     APB reset alone in mid-traffic after an odd number of writes, a check of the grant ratios, and an APB access in the first cycle after it ends
 ``+test=reset_pulse``   core reset pulses of one cycle and of the minimum width in mid-traffic on every port
 ``+test=bank_slots``    each port alone at each bank, moving exactly 6 beats in 8 cycles with its six slots there
-``+test=return_age``    one port at weight 15 against 1 on two partitions, so that its beats finish several at once in each, and every one comes back
+``+test=return_age``    one port at weight 15 against 1 on two partitions, so that its beats finish several at once in each, and every one comes back within the return-age bound of a round of these weights
 ``+test=return_take``   two held ports that keep two return lanes full, with reads to a third partition, at 0.95 beats a cycle or more
 ======================  ===================================================================================================================================================================================================
 
 A run may name several tests separated by commas, which follow each other in one simulation, so that the sign-off command's limit of twelve runs holds every test: ``+test=latency,bank_slots``, ``+test=full,return_age`` and ``+test=wrap,return_take``.
+
+The model also holds every run to a bound on return age. While ``P_rsp_ready`` is high, a port's next response is due from the later of its acceptance and the port's previous response. Every older beat has then left, so this beat heads its port's queue at its bank, is granted within one round of the weights, is sent next by its partition's return stage as the oldest finished beat of the port there, and is taken by the hub within four cycles. The bound is therefore 9 + W + 4 cycles for a round of W grants. It is 103 cycles in every run (W = 90, the largest round) and 33 cycles in ``return_age`` once its weights are in force (W = 20). The check fails at the edge where a due response passes its bound, so a return stage that leaves a finished beat unsent is caught within the bound rather than by the final drain. The runs of the sign-off list reach at most 60 cycles (``return_take``, W = 62), and ``return_age`` at most 10.
+
+Every random draw of the testbench is a statement of its own. The order in which a call's arguments are evaluated is left to the simulator, and the project's simulator and Verilator evaluate them in opposite orders, so a burst's address and length once came from each other's draws in the two simulators. Every run of the sign-off list now gives the same cycle count and figures in both, and ``make throughput`` runs the workload on ten seeds and once with phases ten times longer.
 
 Besides the testbench, a four-state simulation checks that no control output is unknown after reset without any APB write, a scan shift simulation passes a pattern through every chain, and equivalence checking proves each netlist equal to the RTL. The sign-off command checks timing in both modes at the slow and fast corners with extracted parasitics and 5% OCV, and a script of the project's own checks flat timing across both levels.

@@ -1,5 +1,5 @@
 Partition clock tree: clock gates clocked too early
-==================================================
+===================================================
 
 The first clock tree of the partition missed setup at the slow corner by 234.8 ps before repair and by 119.2 ps after it. Every failing endpoint was the enable of a clock gate, reached from an input port through the slot's load decode or, for the return lanes, from ``ret_take``.
 

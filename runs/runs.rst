@@ -318,3 +318,83 @@ Each row is a run that decided something, with its record where it has one. Setu
      - as routed
      - passed in 500 of 2,500 windows
      - 8,720.3 um2 of cells in a core of 138,155 um2
+   * - partition at 0.64 ns request budget, SDC after parasitics, SLVT bar list kept (bank-06a)
+     - final
+     - -7.6
+     - -7.6
+     - +6.8
+     - none
+     - 0 router markers
+     - 48.2%
+   * - partition at 0.64 ns, setup target 20 ps at the tree and global route (bank-06c)
+     - final
+     - -7.2
+     - -32.2
+     - +9.5
+     - none
+     - 0 router markers
+     - 48.3%
+   * - partition at 0.63 ns, setup target 10 ps (bank-06, runs/bank-06-budgets.rst)
+     - final
+     - +10.5
+     - 0
+     - +9.1
+     - none
+     - 0 router markers
+     - 48.1%, 71,579 cells
+   * - partition whole sign-off on bank-06, before the testbench's return-age bound (runs/bank-signoff-5.txt)
+     - SIGNOFF PASS
+     - +7.3
+     - 0
+     - +8.9
+     - as routed
+     - passed in 80 of 396 windows
+     - 11,681 um2 of cells
+   * - top on bank-06 with the hub's lane registers in a region of the spine
+     - 9_global_route
+     - not timed
+     - not timed
+     - not timed
+     - 12,645 gcells, stopped (GRT-0232)
+     - not routed
+     - not recorded
+   * - top on bank-06, flow unchanged (top-11)
+     - final
+     - +22.4
+     - 0
+     - +10.0
+     - 2 gcells at global route, cleared
+     - 0
+     - 13.6% of rows at placement
+   * - flat timing, bank-06 with top-11, the sign-off's extraction, top budgets from the top's own registers
+     - flat timing, func
+     - +14.4
+     - 0
+     - +8.9
+     - as routed
+     - as routed
+     - as routed
+   * - partition whole sign-off in make signoff from a clean checkout of a6a9892, layout identical to bank-06 (runs/bank-signoff-6.txt)
+     - SIGNOFF PASS
+     - +7.3
+     - 0
+     - +8.9
+     - as routed
+     - passed in 80 of 396 windows; 214 over nine draws (runs/drc-windows-1.txt)
+     - 11,681 um2 of cells, 48.1%
+   * - top whole sign-off in the same make signoff, layout identical to top-11 (runs/top-signoff-5.txt)
+     - SIGNOFF PASS
+     - +14.4
+     - 0
+     - +9.7
+     - as routed
+     - passed in 500 of 2,500 windows
+     - 8,422 um2 of cells in a core of 138,155 um2
+   * - flat timing in the same make signoff (runs/measure-5.txt)
+     - flat timing, func
+     - +14.4
+     - 0
+     - +8.9
+     - as routed
+     - as routed
+     - as routed

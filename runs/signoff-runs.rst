@@ -85,3 +85,18 @@ The partition's whole run was made again on this build and passed as before, wit
    SIGNOFF PASS xbar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup was +6.4 ps and hold +9.6 ps, the drop 1.36% on VDD at ``rob_clock_buffer_4`` and 1.56% on VSS at the pins of ``u_bank3``, and the mutants caught 28 of 30 over all modules and 19 of 20 in control logic. Its figures replace the top's rows of runs/signoff.csv.
+
+The partition's budgets were then split again and its flow made to read the SDC after the parasitics (runs/bank-06-budgets.rst). The partition's whole run on run bank-06 passed with setup +7.3 ps and hold +8.9 ps (runs/bank-signoff-5.txt). A run of the top's checks without drc and mutants on run top-11 passed every check it reached before it was stopped to make room for the next build.
+
+``make signoff`` from a clean checkout of ``a6a9892``, with ``SIGNOFF_JOBS=8``, then built both levels again, and their DEFs came out identical to those of bank-06 and top-11 (the GDS files differ only in their time stamps). Both whole runs passed on that build, the partition's in about 35 minutes and the top's in 85, beside up to three DRC draws of the partition and a CI run at the lowest priority (runs/bank-signoff-6.txt, runs/top-signoff-5.txt):
+
+::
+
+   PASS  ir           2 of 2 items passed, 3034 s
+   PASS  slack        36 of 36 items passed, 3299 s
+   PASS  drc          3 of 3 items passed, 4530 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS xbar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's setup was +14.4 ps and hold +9.7 ps, the drop 1.32% on VDD and 1.56% on VSS, the die area 243,974 um2 against the goal of 244,000, and the mutants caught 28 of 30 over all modules and 19 of 20 in control logic. The partition's figures were those of bank-06 with the goal of 37,070 um2 met at 37,065. The project's own checks on the same build passed (runs/checks-7.txt, runs/measure-5.txt). Both runs' figures replace the rows of runs/signoff.csv.

@@ -14,22 +14,23 @@ xbar,bench_read_latency_max,9
 xbar,bench_read_latency_min,9
 xbar,bench_reset_exit_max,22
 xbar,bench_reset_exit_min,22
+xbar,bench_return_age_max,13
 xbar,bench_return_take_beats_min,0.995
 xbar,bench_weight_grant_error_max,0
 xbar,bench_weight_share_error_max,0
-xbar,cell_area_um2,8720.25
+xbar,cell_area_um2,8422.14
 xbar,core_area_um2,138155
 xbar,die_area_um2,243974
 xbar,excepted_endpoints,116
 xbar,exceptions,9
-xbar,hold_slack_ns,0.009638
+xbar,hold_slack_ns,0.009724
 xbar,max_delays_ns,0.938
 xbar,period_ns,0.938
-xbar,power_mw,368.052
-xbar,setup_slack_ns,0.006415
+xbar,power_mw,368.172
+xbar,setup_slack_ns,0.014364
 xbar,synth_cells,39873
 xbar,timed_endpoints,51000
-xbar,wire_length_um,1.20852e+06
+xbar,wire_length_um,1.20568e+06
 xbar_bank,bench_backpressure_others_gbps_min,17.058
 xbar_bank,bench_bank_slots_beats_max,0.75
 xbar_bank,bench_bank_slots_beats_min,0.75
@@ -45,18 +46,19 @@ xbar_bank,bench_read_latency_max,9
 xbar_bank,bench_read_latency_min,9
 xbar_bank,bench_reset_exit_max,22
 xbar_bank,bench_reset_exit_min,22
+xbar_bank,bench_return_age_max,13
 xbar_bank,bench_return_take_beats_min,0.995
 xbar_bank,bench_weight_grant_error_max,0
 xbar_bank,bench_weight_share_error_max,0
-xbar_bank,cell_area_um2,11758.3
+xbar_bank,cell_area_um2,11681.5
 xbar_bank,core_area_um2,36234.2
 xbar_bank,die_area_um2,37064.5
 xbar_bank,excepted_endpoints,0
 xbar_bank,exceptions,1
-xbar_bank,hold_slack_ns,0.009575
+xbar_bank,hold_slack_ns,0.008941
 xbar_bank,period_ns,0.938
-xbar_bank,power_mw,56.7327
-xbar_bank,setup_slack_ns,0.006136
+xbar_bank,power_mw,56.8772
+xbar_bank,setup_slack_ns,0.007325
 xbar_bank,synth_cells,53028
-xbar_bank,timed_endpoints,60806
-xbar_bank,wire_length_um,910800
+xbar_bank,timed_endpoints,60812
+xbar_bank,wire_length_um,926255

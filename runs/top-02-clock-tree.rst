@@ -1,5 +1,5 @@
 Top clock tree: the placed partition's clock pin
-===============================================
+================================================
 
 The first clock tree of the top was built against the views of the placed partition. That partition has no clock tree yet, so its Liberty model gave the ``clk`` pin the load of every flop behind it and no insertion delay:
 

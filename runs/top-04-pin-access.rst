@@ -42,13 +42,13 @@ An obstruction on M5 over each reorder macro's pin edge, from one track outside 
 Figures
 -------
 
-==========================================  ==================================  ======================
-run                                         stopped or left                     routing time (wall)
-==========================================  ==================================  ======================
+==========================================  ===================================  ======================
+run                                         stopped or left                      routing time (wall)
+==========================================  ===================================  ======================
 partition pins off track                    DRT-0073, 2,152 pins without access  under a minute
-M4 in two phases                            2,189 violations after 5 rounds     82 s
-floorplan's notch cut back, macro pins      588 violations, all at DRAM pins    175 s
-tool's notch obstructions cut back too      0 violations                        182 s
-==========================================  ==================================  ======================
+M4 in two phases                            2,189 violations after 5 rounds      82 s
+floorplan's notch cut back, macro pins      588 violations, all at DRAM pins     175 s
+tool's notch obstructions cut back too      0 violations                         182 s
+==========================================  ===================================  ======================
 
 One short among supply wires of cells, which the router does not count, is left for the sign-off's routing check.
