@@ -174,9 +174,13 @@ bank-early: $(BANK_DIR)/7_detail_place.def
 # The whole sign-off of the routed partition, one whole run on the machine at a time. Its cores
 # are set apart from THREADS, which the layout stages' results depend on.
 SIGNOFF_JOBS ?= $(THREADS)
+# SIGNOFF_RELEASE=1 makes each whole run a release run: every check, the release bars, nothing
+# open, and the figures held to runs/signoff.csv instead of written to it
+SIGNOFF_RELEASE ?=
+SIGNOFF_FLAGS = $(if $(SIGNOFF_RELEASE),--release,--record)
 BANK_SIGNOFF_DIR = $(BUILD)/signoff/xbar_bank
 bank-signoff: $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
-	flock /tmp/xbar-signoff.lock signoff run signoff/xbar_bank.toml -j $(SIGNOFF_JOBS) --record --out $(BANK_SIGNOFF_DIR)
+	flock /tmp/xbar-signoff.lock signoff run signoff/xbar_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BANK_SIGNOFF_DIR)
 
 # equivalence of the last placed netlist with the RTL, in functional mode with scan_out left out
 include tools/equiv.mk

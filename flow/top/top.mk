@@ -166,7 +166,7 @@ XBAR_SIGNOFF_DIR = $(BUILD)/signoff/xbar
 
 xbar-signoff: $(XBAR_DIR)/final.def $(XBAR_DIR)/final.gds
 	flock /tmp/xbar-signoff.lock signoff run signoff/xbar.toml -j $(SIGNOFF_JOBS) -D bank_views=$(XBAR_BANK_VIEWS) \
-	  --record --out $(XBAR_SIGNOFF_DIR)
+	  $(SIGNOFF_FLAGS) --out $(XBAR_SIGNOFF_DIR)
 
 $(XBAR_DIR)/7_detail_place.png: $(XBAR_DIR)/7_detail_place.def flow/top/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
