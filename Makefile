@@ -248,3 +248,21 @@ signoff:
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) -k measure XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
 	exit $$status
+
+# More draws of the sign-off's DRC windows on a routed level, each run in a folder of its own,
+# then the windows that they and the level's whole run judged together, e.g.
+#   make drc-seeds DRC_LEVEL=xbar DRC_SEEDS="2 3 4" DRC_JOBS=7
+DRC_LEVEL ?= xbar
+DRC_SEEDS ?= 2 3 4
+DRC_JOBS ?= $(THREADS)
+DRC_DIR = $(BUILD)/signoff/drc
+DRC_WHOLE = $(if $(filter xbar,$(DRC_LEVEL)),$(XBAR_SIGNOFF_DIR),$(BANK_SIGNOFF_DIR))
+DRC_VIEWS = $(if $(filter xbar,$(DRC_LEVEL)),-D bank_views=$(BANK_DIR)/views)
+.PHONY: drc-seeds drc-seed-runs
+drc-seed-runs:
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(DRC_LEVEL).toml -j $(DRC_JOBS) $(DRC_VIEWS) --only drc --seed $$seed \
+	    --out $(DRC_DIR)/$(DRC_LEVEL)-seed$$seed || exit 1; \
+	done
+drc-seeds: drc-seed-runs
+	$(PYTHON_EXE) tests/drc_windows.py $(DRC_WHOLE) $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/$(DRC_LEVEL)-seed$(seed))
