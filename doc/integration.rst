@@ -70,7 +70,7 @@ chain   clock         ports                              flops   inverting    co
 4       ``apb_pclk``  ``scan_in[4]`` to ``scan_out[4]``  79      yes          the APB registers and the other ``apb_pclk`` flops
 ======  ============  =================================  ======  ===========  ==========================================================================
 
-Chains are shifted at 100 MHz on both clocks, and the ``shift`` constraints give every scan port 4.0 ns outside the block. The scan flops have only an inverted output, so a chain with an odd number of inversions delivers its data inverted at ``scan_out``. The lengths and inversions were traced and shifted on the routed netlists of runs bank-06 and top-11 (runs/checks-7.txt).
+Chains are shifted at 100 MHz on both clocks, and the ``shift`` constraints give every scan port 4.0 ns outside the block. The scan flops have only an inverted output, so a chain with an odd number of inversions delivers its data inverted at ``scan_out``. The lengths and inversions were traced and shifted on the routed netlists of runs bank-06 and top-11 (runs/checks-7.txt, and again in the build of release 1.0, runs/checks-8.txt).
 
 Power
 -----
@@ -80,14 +80,14 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Its pins are the M9 
 Timing from the views
 ---------------------
 
-The top was timed from its own Liberty views, as one instance in a parent netlist with the plain SDC of the corner, in a session that reads nothing else of the block. Its worst setup and hold there are within 0.4 ps of the port paths of the routed top under the same SDC and the flow's parasitics (22.0 ps against 22.4 ps of setup at the slow corner). The sign-off's figures for run top-11 (runs/top-signoff-5.txt, runs/signoff.csv) are lower because they cover every path inside the block and the sign-off's own extraction, with via resistance. The views show boundary paths only, so the parent must not read their slack as the block's sign-off.
+The top was timed from its own Liberty views, as one instance in a parent netlist with the plain SDC of the corner, in a session that reads nothing else of the block. Its worst setup and hold there are within 0.4 ps of the port paths of the routed top under the same SDC and the flow's parasitics (22.0 ps against 22.4 ps of setup at the slow corner). The sign-off's figures for run top-11, equal in its first whole run and in the release run of release 1.0 (runs/top-signoff-5.txt, runs/top-release-1.txt, runs/signoff.csv), are lower because they cover every path inside the block and the sign-off's own extraction, with via resistance. The views show boundary paths only, so the parent must not read their slack as the block's sign-off.
 
-The Liberty views are written in ``func`` with ``scan_en`` held at 0, so they have no arcs through the scan chains. Shift timing of the scan ports in a parent must therefore come from the ``shift`` SDC and the block's own sign-off, which met shift at every corner (runs/top-signoff-5.txt).
+The Liberty views are written in ``func`` with ``scan_en`` held at 0, so they have no arcs through the scan chains. Shift timing of the scan ports in a parent must therefore come from the ``shift`` SDC and the block's own sign-off, which met shift at every corner (runs/top-release-1.txt).
 
 Views
 -----
 
-``make views`` builds every view of both levels from their final routed databases into ``build/xbar_bank/views`` and ``build/xbar/views``. The views described here come from run bank-06 (partition) and run top-11 (top), on the commit named in the generated figures. Each step has a content hash like the layout stages, so a view is written again only when an input changes.
+``make views`` builds every view of both levels from their final routed databases into ``build/xbar_bank/views`` and ``build/xbar/views``. The views described here come from run bank-06 (partition) and run top-11 (top) as rebuilt by ``make signoff`` from a clean checkout of commit ``184b682`` for release 1.0, which is the commit named in the generated figures. Each step has a content hash like the layout stages, so a view is written again only when an input changes.
 
 .. list-table::
    :header-rows: 1

@@ -100,3 +100,21 @@ The partition's budgets were then split again and its flow made to read the SDC 
    SIGNOFF PASS xbar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The top's setup was +14.4 ps and hold +9.7 ps, the drop 1.32% on VDD and 1.56% on VSS, the die area 243,974 um2 against the goal of 244,000, and the mutants caught 28 of 30 over all modules and 19 of 20 in control logic. The partition's figures were those of bank-06 with the goal of 37,070 um2 met at 37,065. The project's own checks on the same build passed (runs/checks-7.txt, runs/measure-5.txt). Both runs' figures replace the rows of runs/signoff.csv.
+
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_RELEASE=1`` on a clean checkout of ``184b682`` rebuilt both levels and ran the whole sign-off of each with ``--release`` in place of ``--record``, so that the release bars applied, no open item could pass, and the record check held every figure to the rows of runs/signoff.csv instead of writing them. The partition's run passed in 1,712 s and the top's in 4,257 s (runs/bank-release-2.txt, runs/top-release-1.txt):
+
+::
+
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS xbar_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF PASS xbar: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of both runs equals, but for rounding, the rows of runs/signoff.csv from runs bank-06 and top-11: setup +7.3 ps and hold +8.9 ps in the partition, +14.4 ps and +9.7 ps at the top; the drop 0.46% and 0.37% in the partition and 1.32% and 1.56% at the top; the die areas 37,065 and 243,974 um2 against their goals of 37,070 and 244,000. No bar of the release was unmet at either level, so nothing went into signoff/pending from these runs.
