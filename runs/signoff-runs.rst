@@ -119,7 +119,7 @@ Release 1.0
 
 Every figure of both runs equals, but for rounding, the rows of runs/signoff.csv from runs bank-06 and top-11: setup +7.3 ps and hold +8.9 ps in the partition, +14.4 ps and +9.7 ps at the top; the drop 0.46% and 0.37% in the partition and 1.32% and 1.56% at the top; the die areas 37,065 and 243,974 um2 against their goals of 37,070 and 244,000. No bar of the release was unmet at either level, so nothing went into signoff/pending from these runs.
 
-The layout pictures of this build are runs/release-1-xbar.png (the routed top) and runs/release-1-xbar_bank.png (the routed partition), shrunk by flow/top/shrink.py from the pictures that ``make xbar-route`` and ``make bank-route`` wrote. ``make doc/xbar.png doc/xbar_bank.png`` on the same layouts wrote the README's pictures again byte for byte.
+The layout pictures of this build are runs/release-1-xbar.png (the routed top) and runs/release-1-xbar_bank.png (the routed partition), shrunk by flow/top/shrink.py from the pictures that ``make xbar-route`` and ``make bank-route`` wrote. ``make doc/xbar.png doc/xbar_bank.png``, run in another tree whose final DEFs of both levels have the same MD5 sums as this build's, wrote the README's pictures again byte for byte.
 
 .. image:: release-1-xbar.png
    :width: 600
