@@ -3,6 +3,8 @@ Runs
 
 Each row is a run that decided something, with its record where it has one. Setup is at the slow corner and hold at the fast one, on estimated wires up to the global route and on extracted wires after it. Area is the utilization of the core by cells, taps and macros. runs/signoff.csv is written by the sign-off command itself (``--record``, in ``make bank-signoff`` and ``make xbar-signoff``) from each whole run that reaches its verdict, and runs/signoff-runs.rst records the whole runs. Figures that time paths into or out of the bank macros rest on their typical-only views and are estimates.
 
+The records made before release 1.0 name commits ``a6a9892``, ``fe49853``, ``1f7be56`` and ``9c580f4``. Those commits were not kept: the session that made them was cut off before its work landed, and its changes were committed again, under other hashes, as ``7756a8c`` to ``84eaef8``. The release build of ``184b682``, which adds only the release switch of ``make signoff`` to them, rebuilt both levels with every sign-off figure equal, but for rounding, to those records (runs/bank-release-2.txt, runs/top-release-1.txt), and the project's own checks gave the same reports (runs/measure-6.txt, runs/checks-8.txt).
+
 .. list-table::
    :header-rows: 1
 
@@ -391,6 +393,30 @@ Each row is a run that decided something, with its record where it has one. Setu
      - passed in 500 of 2,500 windows
      - 8,422 um2 of cells in a core of 138,155 um2
    * - flat timing in the same make signoff (runs/measure-5.txt)
+     - flat timing, func
+     - +14.4
+     - 0
+     - +8.9
+     - as routed
+     - as routed
+     - as routed
+   * - partition release run in make signoff SIGNOFF_RELEASE=1 from a clean checkout of 184b682, release 1.0, layout of bank-06 rebuilt (runs/bank-release-2.txt)
+     - SIGNOFF PASS, release bars
+     - +7.3
+     - 0
+     - +8.9
+     - as routed
+     - passed in 80 of 396 windows
+     - 11,681 um2 of cells, 48.1%
+   * - top release run in the same make signoff, layout of top-11 rebuilt (runs/top-release-1.txt)
+     - SIGNOFF PASS, release bars
+     - +14.4
+     - 0
+     - +9.7
+     - as routed
+     - passed in 500 of 2,500 windows; 1,360 over 8 draws (runs/drc-windows-2.txt)
+     - 8,422 um2 of cells in a core of 138,155 um2
+   * - flat timing in the same make signoff (runs/measure-6.txt)
      - flat timing, func
      - +14.4
      - 0
