@@ -201,6 +201,7 @@ bank-equiv: $(BANK_EQUIV_DIR)/$(BANK_EQUIV_STAGE).v
 	$(EQUIVALENCE_CHECK)
 
 -include flow/top/top.mk
+include eco/eco.mk
 include flow/views.mk
 include tests/checks.mk
 include tests/measure.mk

@@ -1,0 +1,87 @@
+# release 1.1: port idle status as a functional ECO on the routed top of release 1.0
+
+# patched copy of the RTL, testbench and reference model
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCH = eco/status.patch
+ECO_PATCHED = $(sort $(wildcard rtl/*.sv tb/*.sv))
+
+.PHONY: eco-src eco-synth eco-edits eco-place eco-route eco-signoff eco-design
+eco-src: $(ECO_SRC)/patched.stamp
+
+$(ECO_SRC)/patched.md5: $(ECO_PATCH) $(ECO_PATCHED) FORCE
+	$(call hash,)
+
+$(ECO_SRC)/patched.stamp: $(ECO_SRC)/patched.md5
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -s -d $(ECO_SRC) -p1 < $(ECO_PATCH)
+	touch $@
+
+# synthesis of the patched top, with the settings of release 1.0
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(XBAR_RTL))
+eco-synth: $(ECO_DIR)/1_synth.v
+
+$(ECO_DIR)/1_synth.md5: $(ECO_SRC)/patched.md5 $(XBAR_SDC) tools/synth.tcl FORCE
+	$(call hash,$(XBAR_SYNTH_SETTINGS))
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.md5 $(ECO_SRC)/patched.stamp
+	@mkdir -p $(ECO_DIR)/logs
+	SIGNOFF_MODE=func SYNTH_TOP=xbar SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(XBAR_SDC) SYNTH_BLACKBOXES=xbar_bank \
+	SYNTH_LIBS="$(call cell_libs,$(XBAR_SYNTH_VTS),SS) $(LIB_DIR)/fakeregfile_128x64.lib" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(ECO_DIR)/synth \
+	$(SYNTHESIZE) > $(ECO_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/1_synth.log; exit 1; }
+	mv $@.tmp $@
+
+# release 1.0's own folder, whatever XBAR_DIR names in the runs of the ECO's later stages
+ECO_START_DIR = $(BUILD)/xbar
+ECO_START_ROUTED = 11_eco.odb
+
+# the cells, nets and connections that the patched netlist adds to release 1.0's
+ECO_CHANGED = u_apb.read_data* u_apb.pslverr*
+eco-edits: $(ECO_DIR)/edits.tcl
+
+$(ECO_DIR)/edits.md5: $(ECO_DIR)/1_synth.v $(ECO_START_DIR)/1_synth.v eco/cone.py $(XBAR_BANK_LEF) FORCE
+	$(call hash,$(ECO_CHANGED))
+
+$(ECO_DIR)/edits.tcl: $(ECO_DIR)/edits.md5
+	python3 eco/cone.py --old $(ECO_START_DIR)/1_synth.v --new $(ECO_DIR)/1_synth.v --changed "$(ECO_CHANGED)" \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(XBAR_BANK_LEF) --out $@.tmp --report $(ECO_DIR)/edits.txt
+	mv $@.tmp $@
+
+# the ECO stage on release 1.0's routed database; fill, final reports and GDS are release 1.0's
+# own stages, run in the ECO's folder
+ECO_LAYOUT_DIR = $(BUILD)/xbar_eco
+ECO_START = $(ECO_START_DIR)/$(ECO_START_ROUTED)
+eco-place: $(ECO_LAYOUT_DIR)/11_status.odb
+
+$(ECO_LAYOUT_DIR)/start.def: $(ECO_START)
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs
+	ECO_START=$< ECO_START_DEF=$@.tmp $(LAYOUT) -log $(ECO_LAYOUT_DIR)/logs/start.log flow/top/status_def.tcl > /dev/null \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/start.log; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_LAYOUT_DIR)/11_status.md5: $(ECO_START) $(ECO_DIR)/edits.tcl flow/top/status_eco.tcl $(XBAR_COMMON) $(XBAR_LATE) FORCE
+	$(call hash,$(XBAR_LAYOUT_SETTINGS))
+
+$(ECO_LAYOUT_DIR)/11_status.odb: $(ECO_LAYOUT_DIR)/11_status.md5
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/reports
+	SIGNOFF_MODE=func ECO_START=../$(notdir $(ECO_START_DIR))/$(ECO_START_ROUTED) ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_OUT=$@ XBAR_DIR=$(ECO_LAYOUT_DIR) \
+	$(LAYOUT) -log $(ECO_LAYOUT_DIR)/logs/11_status.log flow/top/status_eco.tcl > /dev/null \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/11_status.log; exit 1; }
+
+ECO_TOP = XBAR_DIR=$(ECO_LAYOUT_DIR) XBAR_ROUTED=11_status.odb
+
+eco-route: $(ECO_LAYOUT_DIR)/11_status.odb $(ECO_LAYOUT_DIR)/start.def
+	$(MAKE) xbar-final xbar-gds xbar-route-picture $(ECO_TOP)
+
+# sign-off of the changed top against the start database
+ECO_SIGNOFF_DIR = $(BUILD)/signoff/xbar_eco
+
+eco-design: $(ECO_SRC)/patched.stamp
+
+eco-signoff: eco-src
+	flock /tmp/xbar-signoff.lock signoff run signoff/xbar_eco.toml -j $(SIGNOFF_JOBS) -D bank_views=$(XBAR_BANK_VIEWS) \
+	  $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
