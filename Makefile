@@ -212,7 +212,7 @@ include model/model.mk
 # floorplan, the placed partition proved equal to its RTL, and early sign-off of each placed level; independent targets, so make -j runs them side by side
 CI_DIR = $(BUILD)/ci
 .PHONY: ci ci-function-top ci-function-bank ci-flow ci-early-bank ci-early-top
-ci: ci-function-top ci-function-bank ci-early-bank ci-early-top
+ci: ci-function-top ci-function-bank ci-function-eco ci-early-bank ci-early-top
 
 ci-function-top:
 	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/xbar
@@ -236,18 +236,19 @@ ci-early-top: ci-flow
 	signoff run signoff/xbar.toml -j $(THREADS) -D bank_views=$(XBAR_BANK_PLACED_VIEWS) \
 	  --early $(XBAR_DIR)/7_detail_place.def --out $(CI_DIR)/xbar.early
 
-# every level from a clean checkout to GDS with its whole sign-off, then the project's own checks;
-# each step runs even when one before it fails, and the target fails if any did
+# every level from a clean checkout to GDS, release 1.0's top and the ECO of release 1.1 on it,
+# the whole sign-off of the partition and of the changed top, then the project's own checks on the
+# delivered design; each step runs even when one before it fails, and the target fails if any did
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) bank-route || status=1; \
 	$(MAKE) bank-signoff || status=1; \
 	$(MAKE) xbar-route XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
-	$(MAKE) xbar-signoff XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
-	$(MAKE) check-scan || status=1; \
-	$(MAKE) check-reset || status=1; \
-	$(MAKE) -k measure XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
+	$(MAKE) eco-route XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
+	$(MAKE) eco-signoff XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
+	$(MAKE) eco-checks XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
+	$(MAKE) eco-crossings XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
 	exit $$status
 
 # More draws of the sign-off's DRC windows on a routed level, each run in a folder of its own,

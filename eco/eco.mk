@@ -4,7 +4,7 @@
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCH = eco/status.patch
-ECO_PATCHED = $(sort $(wildcard rtl/*.sv tb/*.sv))
+ECO_PATCHED = $(sort $(wildcard rtl/*.sv tb/*.sv tests/*.sv))
 
 .PHONY: eco-src eco-synth eco-edits eco-place eco-route eco-signoff eco-design
 eco-src: $(ECO_SRC)/patched.stamp
@@ -13,9 +13,10 @@ $(ECO_SRC)/patched.md5: $(ECO_PATCH) $(ECO_PATCHED) FORCE
 	$(call hash,)
 
 $(ECO_SRC)/patched.stamp: $(ECO_SRC)/patched.md5
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	mkdir -p $(ECO_SRC)
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
+	cp tests/*.sv $(ECO_SRC)/tests/
 	patch -s -d $(ECO_SRC) -p1 < $(ECO_PATCH)
 	touch $@
 
@@ -85,3 +86,44 @@ eco-design: $(ECO_SRC)/patched.stamp
 eco-signoff: eco-src
 	flock /tmp/xbar-signoff.lock signoff run signoff/xbar_eco.toml -j $(SIGNOFF_JOBS) -D bank_views=$(XBAR_BANK_VIEWS) \
 	  $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
+
+# hand-off views of the release: 1.1 is the ECO's top by default, RELEASE=1.0 gives release 1.0's as released
+RELEASE ?= 1.1
+.PHONY: views eco-checks eco-measure ci-function-eco
+
+views:
+ifeq ($(RELEASE),1.0)
+	$(MAKE) level-views
+else ifeq ($(RELEASE),1.1)
+	$(MAKE) eco-route
+	$(MAKE) level-views $(ECO_TOP) INTEGRATION_DIR=$(BUILD)/integration-eco INTEGRATION_SIGNOFF=$(ECO_SIGNOFF_DIR)/report.json
+else
+	@echo "views: RELEASE must be 1.0 or 1.1, not $(RELEASE)"; exit 1
+endif
+
+# the project's own checks on the delivered top: scan shift through every chain, the reset check
+# on the patched RTL and the routed netlists, flat timing, targets, latency and buses
+ECO_CHECK_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(BANK_RTL) $(filter-out $(BANK_RTL),$(XBAR_RTL)))
+ECO_CHECKS = $(ECO_TOP) XBAR_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECKS_DIR=$(BUILD)/checks-eco \
+  MEASURE_DIR=$(BUILD)/measure-eco RESET_RTL="$(ECO_CHECK_RTL)" RESET_TB_DIR=$(ECO_SRC)/tests
+
+eco-checks: eco-src
+	status=0; \
+	$(MAKE) check-scan $(ECO_CHECKS) || status=1; \
+	$(MAKE) check-reset $(ECO_CHECKS) || status=1; \
+	$(MAKE) -k measure $(ECO_CHECKS) || status=1; \
+	exit $$status
+
+# continuous integration of the patched design
+ci-function-eco: eco-src
+	signoff run signoff/xbar_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/xbar_eco
+
+# length and slack of each crossing from a port's idle flag to its synchronizer, on the routed top
+ECO_CROSSINGS = $(BUILD)/measure-eco/crossings.tsv
+.PHONY: eco-crossings
+eco-crossings:
+	@mkdir -p $(dir $(ECO_CROSSINGS))
+	XBAR_DIR=$(ECO_LAYOUT_DIR) CROSSINGS_REPORT=$(ECO_CROSSINGS) SIGNOFF_MODE=func \
+	$(LAYOUT) -log $(dir $(ECO_CROSSINGS))/crossings.log tests/status_crossings.tcl > /dev/null \
+	  || { tail -5 $(dir $(ECO_CROSSINGS))/crossings.log; exit 1; }
+	cat $(ECO_CROSSINGS)

@@ -3,7 +3,7 @@
 VIEWS_MODES = func shift
 VIEWS_CORNERS = ss tt ff
 
-.PHONY: views check-abstract check-abstract-cases
+.PHONY: level-views check-abstract check-abstract-cases
 
 # GDS
 $(BANK_VIEWS)/xbar_bank.gds: $(BANK_DIR)/final.gds
@@ -59,7 +59,7 @@ BANK_PARENT_VIEWS = $(BANK_VIEWS)/xbar_bank.gds $(BANK_LEF) $(BANK_LIBS) $(BANK_
 XBAR_PARENT_VIEWS = $(XBAR_VIEWS_DIR)/xbar.gds $(XBAR_VIEWS) \
   $(foreach corner,$(VIEWS_CORNERS),$(XBAR_VIEWS_DIR)/xbar_$(corner).spef) $(XBAR_PLAIN_SDCS)
 
-views: $(BANK_PARENT_VIEWS) $(XBAR_PARENT_VIEWS) $(BANK_DIR)/final.def $(XBAR_DIR)/final.def
+level-views: $(BANK_PARENT_VIEWS) $(XBAR_PARENT_VIEWS) $(BANK_DIR)/final.def $(XBAR_DIR)/final.def
 	@python3 tests/check_abstract.py $(BANK_LEF) $(BANK_DIR)/final.def
 	@python3 tests/check_abstract.py $(XBAR_VIEWS_DIR)/xbar.lef $(XBAR_DIR)/final.def
 	@for report in $(patsubst $(BANK_VIEWS)/%.sdc,$(BANK_DIR)/views_sdc/%.check,$(BANK_PLAIN_SDCS)) \

@@ -85,6 +85,7 @@ check-scan-cases: $(SCAN_DIR)/xbar_bank.v $(SCAN_DIR)/xbar.v $(SCAN_CELLS)
 
 RESET_RTL = $(BANK_RTL) $(filter-out $(BANK_RTL),$(XBAR_RTL))
 RESET_MODELS = $(wildcard models/*.sv)
+RESET_TB_DIR ?= tests
 
 # routed netlists, the sign-off run's first and then the flow's own; the top links the partition's.
 # The RTL's clock gate model is left out, because the Liberty models already hold the kit's gates.
@@ -96,7 +97,7 @@ RESET_MACROS = $(filter-out models/ICG%,$(RESET_MODELS))
 # $(call reset_xcheck,RTL,FOLDER): a shell fragment that sets status to 1 on any failure
 define reset_xcheck
 mkdir -p $(2); \
-printf '%s\n' $(RESET_MODELS) $(1) tests/reset_xcheck_tb.sv > $(2)/files.f; \
+printf '%s\n' $(RESET_MODELS) $(1) $(RESET_TB_DIR)/reset_xcheck_tb.sv > $(2)/files.f; \
 timeout $(CHECK_TIMEOUT) $(call simulate_top,reset_xcheck_tb,$(2)/files.f) > $(2)/simulation.log 2>&1 || status=1; \
 grep -E '^(PASS|FAIL|first X|note|[0-9]+ passed, [0-9]+ failed)' $(2)/simulation.log || tail -5 $(2)/simulation.log; \
 grep -q '^[1-9][0-9]* passed, 0 failed' $(2)/simulation.log || status=1
@@ -115,7 +116,7 @@ if [ $$ok -eq 1 ]; then \
     > $(3)/models.log 2>&1 || { echo "FAIL $(4): $$(tail -1 $(3)/models.log)"; ok=0; }; \
 fi; \
 if [ $$ok -eq 1 ]; then \
-  printf '%s\n' $(RESET_CELLS) $(3)/physical.v $(RESET_MACROS) $(2) tests/$(1).sv > $(3)/files.f; \
+  printf '%s\n' $(RESET_CELLS) $(3)/physical.v $(RESET_MACROS) $(2) $(RESET_TB_DIR)/$(1).sv > $(3)/files.f; \
   usage=; [ -x /usr/bin/time ] && usage="/usr/bin/time -f %e_%M -o $(3)/usage.txt"; \
   $$usage timeout $(5) $(call simulate_top,$(1),$(3)/files.f) > $(3)/simulation.log 2>&1; code=$$?; \
   grep -E '^(PASS|FAIL|first X|note|[0-9]+ passed, [0-9]+ failed)' $(3)/simulation.log || tail -5 $(3)/simulation.log; \

@@ -128,6 +128,7 @@ foreach entry $eco_changed {
 
 # An output that was a constant is driven by a port buffer from a tie cell;
 # the buffer stays and takes the new logic.
+set port_buffers {}
 foreach entry $eco_ports {
   set args [lassign $entry port kind]
   set port_net [[$block findBTerm $port] getNet]
@@ -141,6 +142,7 @@ foreach entry $eco_ports {
     error "status eco: $port is not driven by a buffer"
   }
   set input [$buffer findITerm A]
+  lappend port_buffers $buffer
   lappend old_nets [$input getNet]
   $input disconnect
   $input connect [eco_net $kind {*}$args]
@@ -195,9 +197,10 @@ while {[llength $pending] > 0} {
 }
 global_connect
 
-# First places: each new flop at the mean of its data sources, each
-# synchronizer beside the weight load's, each gate at the mean of its
-# neighbours. The placer then takes the nearest free sites.
+# First places: each synchronizer beside the weight load's, each flop that
+# drives an output beside that output's port buffer, each other flop at the
+# mean of its data sources and each gate at the mean of its neighbours. The
+# placer then takes the nearest free sites.
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -205,8 +208,32 @@ proc location {inst} {
 set status_sync_anchor {u_apb.u_running_sync.stage1$_DFF_P_}
 set anchor [location [start_inst $status_sync_anchor]]
 set place [dict create]
+set anchored {}
 foreach inst $added {
   dict set place [$inst getName] $anchor
+  if {[regexp {_sync\.stage} [$inst getName]]} {
+    lappend anchored [$inst getName]
+  }
+}
+foreach buffer $port_buffers {
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $added $driver] < 0} {
+      error "status eco: no new flop drives the port buffer [$buffer getName]"
+    }
+    if {[regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
+      dict set place [$driver getName] [location $buffer]
+      lappend anchored [$driver getName]
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 proc neighbours {inst} {
   set points {}
@@ -233,7 +260,7 @@ proc neighbours {inst} {
 }
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $added {
-    if {[regexp {_sync\.stage} [$inst getName]]} {
+    if {[$inst getName] in $anchored} {
       continue
     }
     set x 0.0
