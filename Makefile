@@ -258,8 +258,8 @@ DRC_LEVEL ?= xbar
 DRC_SEEDS ?= 2 3 4
 DRC_JOBS ?= $(THREADS)
 DRC_DIR = $(BUILD)/signoff/drc
-DRC_WHOLE = $(if $(filter xbar,$(DRC_LEVEL)),$(XBAR_SIGNOFF_DIR),$(BANK_SIGNOFF_DIR))
-DRC_VIEWS = $(if $(filter xbar,$(DRC_LEVEL)),-D bank_views=$(BANK_DIR)/views)
+DRC_WHOLE = $(if $(filter xbar_eco,$(DRC_LEVEL)),$(ECO_SIGNOFF_DIR),$(if $(filter xbar,$(DRC_LEVEL)),$(XBAR_SIGNOFF_DIR),$(BANK_SIGNOFF_DIR)))
+DRC_VIEWS = $(if $(filter xbar xbar_eco,$(DRC_LEVEL)),-D bank_views=$(BANK_DIR)/views)
 .PHONY: drc-seeds drc-seed-runs
 drc-seed-runs:
 	for seed in $(DRC_SEEDS); do \

@@ -14,6 +14,13 @@ The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline 
 
 The abstract view is the bounding rectangle with its obstructions over the L only, so the notch stays open to the parent's cells and wiring. ``make views`` checks every obstructed layer of both abstracts against the outline of the routed DEF, and ``make check-abstract-cases`` shows the check failing on an abstract whose obstructions cover the notch on every layer, on M9 alone, or leave the upper arm open on M4.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only ``STATUS`` register at 0x018 (Interface, section Status register), made as a functional ECO on the routed top of release 1.0. For the parent nothing else changes: the pins, their order and shapes, the outline, the notch, the supplies and the power grid are those of release 1.0, and the sign-off's ``[frozen]`` check holds the ECO's top to them. The partition is the same build, with the same GDS and views. Firmware that reads 0x018 on release 1.0 gets 0 with ``apb_pslverr`` high.
+
+Every view of the top changes with the ECO: the GDS, the abstract (the same pins and obstructions on the same outline), the Liberty views, the netlist, the SPEF and the plain SDCs. The scan chains gain the new flops (chain 0 two, chains 1 and 2 four, chain 3 two and chain 4 ten), and each keeps its inversion. ``make views`` builds the views of release 1.1, and ``make views RELEASE=1.0`` those of release 1.0 as released.
+
 Keep-outs
 ---------
 
@@ -126,7 +133,9 @@ Rebuilding
    * - command
      - what it rebuilds
    * - ``make views``
-     - every view of both levels, the abstracts' check against the outlines and the plain SDCs' slack check
+     - every view of both levels of release 1.1, with the top as changed by the ECO, the abstracts' check against the outlines and the plain SDCs' slack check
+   * - ``make views RELEASE=1.0``
+     - the same for release 1.0 as released
    * - ``make bank-views``
      - the partition's abstract and Liberty views
    * - ``make xbar-views``

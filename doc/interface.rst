@@ -1,7 +1,7 @@
 Interface
 =========
 
-The crossbar connects six requesters to a 64 KiB staging buffer of 16 single-port banks of 256 words of 128 bits. Each requester has a request channel and a return channel, both valid/ready. A read burst of up to eight beats is one request transfer. A write is one request transfer for each beat. Every read beat and one completion for each write burst come back on the return channel in request order. Weights for the bank arbiters are set over APB, on a clock of their own.
+The crossbar connects six requesters to a 64 KiB staging buffer of 16 single-port banks of 256 words of 128 bits. Each requester has a request channel and a return channel, both valid/ready. A read burst of up to eight beats is one request transfer. A write is one request transfer for each beat. Every read beat and one completion for each write burst come back on the return channel in request order. Weights for the bank arbiters are set over APB, on a clock of their own, where a status register also shows which ports are idle.
 
 Clocks and resets
 -----------------
@@ -249,10 +249,41 @@ APB is the AMBA 3 form, with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``ap
      - RW
      - 1
      - weight of port 5
+   * - 0x018
+     - ``STATUS``
+     - 5:0
+     - RO
+     - none
+     - ``IDLE``, bit ``p`` is 1 while port ``p`` holds nothing
+   * - 0x018
+     - ``STATUS``
+     - 8
+     - RO
+     - none
+     - ``RUNNING``, 1 while the core is out of reset
 
-Bits 31:4 read as 0 and are ignored on a write. A write whose bits 3:0 are 0 is refused: ``apb_pslverr`` is high and the register keeps its value. An access to any other address reads 0, writes nothing and has ``apb_pslverr`` high.
+Bits 31:4 of a weight register read as 0 and are ignored on a write. A write whose bits 3:0 are 0 is refused: ``apb_pslverr`` is high and the register keeps its value. Bits 31:9 and 7:6 of ``STATUS`` read as 0. A read of ``STATUS`` has ``apb_pslverr`` low, and a write to it is refused with ``apb_pslverr`` high and changes no register, weight or weight load. An access to an address that is not in the table reads 0, writes nothing and has ``apb_pslverr`` high.
 
 The core keeps its own copy of the weights, which the arbiters use. The copy is loaded from the registers after each APB write, after each APB reset ends and after each core reset ends. The weights in force equal the registers at most 120 ``clk`` cycles after the APB transfer or the reset that changed them, with both clocks at their specified frequencies. Until then the previous weights, or after a core reset the defaults, are in force.
+
+Status register
+~~~~~~~~~~~~~~~
+
+The ``IDLE`` bits follow the order of the weight registers, from bit 0 for the host to bit 5 for DRAM. Port ``p`` holds nothing, and ``IDLE`` bit ``p`` is 1, when the following are true at its pins:
+
+- every read transfer that it accepted has had all its ``len + 1`` beats taken on the return channel,
+- every write transfer with ``len = 0`` that it accepted has had its completion taken,
+- no write burst is open, which means that every write transfer with ``len`` other than 0 that it accepted has been followed by the transfer with ``len = 0`` that ends its burst.
+
+``RUNNING`` falls within 8 cycles of the first rising edge of ``clk`` that samples ``rst_n`` low. It rises after the core reset no later than the edge at which ``P_req_ready`` rises, and it may rise a few cycles earlier.
+
+A read of ``STATUS`` returns, for each bit, the state that its port or the core had at some moment in the 4 ``clk`` cycles before the rising edge of ``apb_pclk`` at which the read's setup phase begins, which is the edge before the first one at which ``apb_psel`` is high and ``apb_penable`` low. Each bit passes two synchronizer stages on ``apb_pclk``, which take those two edges. A change at the pins (a transfer accepted, or the last outstanding response taken) 4 ``clk`` cycles or more before that edge is always seen, and one after that edge is never seen by that read. A read therefore sees every change made at least 4 ``clk`` cycles and one ``apb_pclk`` cycle before the edge that first samples ``apb_psel`` high. Since 4 ``clk`` cycles (3.75 ns) are less than one ``apb_pclk`` cycle, a master that raises ``apb_psel`` one ``apb_pclk`` cycle or more after the ``clk`` edge of a change reads the change.
+
+The bits are independent. Each is carried to ``apb_pclk`` on its own, so one read can show one port's new state beside another port's old state, and nothing can be inferred from a combination of bits.
+
+After power-up ``STATUS`` is undefined until a core reset has been applied with both clocks running. Its reads during and after a reset are given under Resets.
+
+Release 1.0 has no ``STATUS`` register. There, 0x018 reads 0 with ``apb_pslverr`` high, like any other unmapped address.
 
 Resets
 ------
@@ -267,11 +298,14 @@ Core reset alone
 - Bank contents are kept, except that a word written by a beat accepted in the last 16 cycles before ``P_req_ready`` fell is undefined.
 - ``P_req_ready`` rises at all six ports on the same edge, between 18 and 32 cycles after the first rising edge of ``clk`` that samples ``rst_n`` high. A transfer in the first cycle in which ``P_req_ready`` is high is accepted like any other.
 - The weights in force are the defaults until the core has loaded the APB registers, as stated above.
+- The APB logic keeps answering. From 8 cycles after the first rising edge of ``clk`` that samples ``rst_n`` low and while ``rst_n`` stays low, every port counts as holding nothing, because the reset drops everything that the ports hold, and the core is not running. ``STATUS`` then reads 0x3F in ``IDLE`` and 0 in ``RUNNING``, with the read timing given under Status register. After ``rst_n`` rises, each ``IDLE`` bit stays 1 until its port accepts a transfer, and ``RUNNING`` rises as stated there.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 ``apb_presetn`` low returns every weight register to 1. ``apb_pready`` is low while the APB logic is in reset, which ends within 3 cycles of ``apb_pclk`` after ``apb_presetn`` is sampled high; the first transfer after that is served like any other. Traffic on the requester ports goes on. The core loads the default weights within the bound above.
+
+``STATUS`` has no reset. Its state is sampled on ``apb_pclk`` throughout an APB reset, so a read in the first transfer after the reset returns the present state of the ports and the core, like any later read.
 
 Test ports
 ----------

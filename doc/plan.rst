@@ -325,7 +325,7 @@ mode       ``clk``   ``apb_pclk``  ``scan_en``
 
 ``clk`` clocks everything but the APB registers, which run on ``apb_pclk``, asynchronous to it in both modes. Uncertainty is 28 ps for setup and 8 ps for hold. Each partition builds its own tree, and the top tree balances the four partitions' ``clk`` pins, with their insertion delay from the partition's timing views, against the spine's registers.
 
-The only crossings are the two reset synchronizers' inputs and the weight load. The load's request and acknowledge each pass an ``xbar_sync``, and its 24 weight bits are held steady by the handshake while the core samples them. These paths are bounded by the specification's crossing limit of 0.938 ns. No multicycle or false path is planned inside a clock.
+The only crossings are the two reset synchronizers' inputs and the weight load, and from release 1.1 the port idle flags and the running level for ``STATUS`` (section Release 1.1). The load's request and acknowledge each pass an ``xbar_sync``, and its 24 weight bits are held steady by the handshake while the core samples them. These paths are bounded by the specification's crossing limit of 0.938 ns. No multicycle or false path is planned inside a clock.
 
 ``rst_n`` and ``apb_presetn`` are active low and asynchronous at the pins. Each enters its own two-flop synchronizer (``xbar_sync``) and then acts synchronously, because no ASAP7 scan flop has an asynchronous reset. The reset block stretches the synchronized core reset to at least 16 cycles, counting again from every low cycle, and sends it to each station, each partition, the hub and the weight copy through two pipeline stages of equal depth, after which each unit registers it once. Every unit therefore enters and leaves reset on the same edge, with nothing left in flight on any lane. Data registers have no reset. Valid bits, pointers, credits, deficits and state machines have one, and the weight copy resets to the default weights. What each reset does at the ports is specified in Interface, section Resets.
 
@@ -392,6 +392,31 @@ The port stations (``xbar_station``, instances ``u_host``, ``u_cpu``, ``u_nand0`
 The hub (``u_hub``) holds, for each port, a lane register loaded every cycle from the station and broadcast to the four partitions, and the final return stage. That stage picks one of the four partitions' ``ret_valid`` by round robin, answers with ``ret_take`` in the same cycle and loads the take register through a 4-to-1 select.
 
 The APB registers (``u_apb``) run on ``apb_pclk`` with one wait state, as set out in Interface, section APB registers. The weight copy (``u_weights``) holds the weights in force on ``clk`` and loads them from the APB registers by a request and acknowledge handshake. The reset block (``u_reset``) holds both reset synchronizers, the stretch and the reset pipelines.
+
+Release 1.1: port idle status
+-----------------------------
+
+Release 1.1 adds the read-only ``STATUS`` register of Interface, section Status register, as a functional ECO on the routed top of release 1.0. The partition does not change. Release 1.0's RTL, constraints and flow scripts stay as they are, so that make rebuilds its routed top as the ECO's start database, and the RTL, testbench and reference model changes are the patch ``eco/status.patch``, which make applies to a copy in ``build/eco/src``.
+
+Each station's issue unit (``xbar_station_issue``) gains two flops on ``clk``. ``burst_open`` is set while a write transfer with ``len`` other than 0 is in the head register and cleared when one with ``len = 0`` is there. ``idle`` is loaded with the absence of a transfer in the head and spare registers, of a counted transfer and of an open burst, and the core reset sets it to 1. Both are built from registers only, so no input pin reaches them. The APB block gains one two-flop ``xbar_sync`` for each ``idle`` flag and a second one for the core-running level, all without reset, the decode of 0x018 and two read-data flops, for ``IDLE`` bits 5:4 and for ``RUNNING``.
+
+The crossings from the ``idle`` flags to the synchronizers are bounded by the specification's crossing limit of 0.938 ns, like the weight load's. The synchronizers therefore stand in the spine beside the weight load's, at x = 234 to 237 um and y = 249 to 251 um, where ``apb_pclk`` already has leaf buffers, and never at the APB pin registers on the left edge, about 230 um further. Each ``idle`` flag stands by its station, and the read-data flops of ``IDLE`` bits 5:4 and of ``RUNNING`` stand by the APB pins like the other read-data flops. The table gives each crossing wire on the ECO's routed top, from ``make eco-crossings`` (tests/status_crossings.tcl) on the build of run eco-02, timed on the flow's extraction: the distance between the two flops along x and y, the routed length through its repeaters, and the slack against the limit at both corners. The NAND0 bit, with 568.4 ps to spare, is the worst.
+
+=========  ==============  ==============  =========  ====================  ====================
+bit        distance (um)   wire (um)       repeaters  slack, slow (ps)      slack, fast (ps)
+=========  ==============  ==============  =========  ====================  ====================
+host       123.6           131.9           2          580.3                 768.5
+CPU        166.6           169.6           2          570.8                 763.5
+NAND0      151.8           160.6           2          568.4                 752.2
+NAND1      151.9           158.2           2          583.8                 774.1
+LDPC       120.0           132.5           1          623.3                 797.8
+DRAM       127.0           131.0           1          639.5                 804.3
+running    2.8             6.5             2          762.7                 859.8
+=========  ==============  ==============  =========  ====================  ====================
+
+The ECO stage (``flow/top/status_eco.tcl``) locks every start instance and sets every start cell and net untouchable before it adds anything. The new cells are the patched netlist's registers that release 1.0 lacks and the fan-in cones of those registers, of the changed read-data and ``pslverr`` registers and of the three output bits that change, copied up to the first existing register (``eco/cone.py``). The cells of the old read cone that lose their last load are removed and listed. Every start net that feeds new logic gains one buffer beside its driver, so that the repairs can work on the new loads alone. New flops take the clock and scan enable nets of the nearest start flop on the same ungated clock, and each module's new scan flops join a chain of their clock as one segment after a start flop in its middle, so that no chain gains an end or ends on a synchronizer. Design and hold repair and legalization then touch only new cells, and the router takes the changed nets in two rounds, the second on extracted wires. Fill, extraction and the GDS are release 1.0's own stages, run in ``build/xbar_eco``.
+
+The testbench has no room for a run of its own, since it already has the twelve that the sign-off allows, so the ``STATUS`` checks go into existing runs. Every run reads ``STATUS`` after its first reset and at its end, with every port idle. ``+test=weights`` reads ``STATUS`` at 0x018 and sees writes to it refused, with the weights unchanged. ``+test=backpressure`` holds each port once with a read waiting on ``P_rsp_ready`` and once with a write burst stopped after its first beat, and reads the two ports busy and the others idle, then idle again from the first read whose setup phase starts 4 ``clk`` cycles after the last beat or completion is taken, and never before. ``+test=core_reset`` reads ``RUNNING`` 0 during the reset and 1 once ``P_req_ready`` has risen, and ``+test=apb_reset`` reads ``STATUS`` in the first transfer after an APB reset alone, in traffic and when quiet. The reference model predicts every bit from the pins within the specification's window. The four-state reset check reads ``STATUS`` in traffic and when quiet, with every bit known.
 
 Verification
 ------------

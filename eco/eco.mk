@@ -127,3 +127,15 @@ eco-crossings:
 	$(LAYOUT) -log $(dir $(ECO_CROSSINGS))/crossings.log tests/status_crossings.tcl > /dev/null \
 	  || { tail -5 $(dir $(ECO_CROSSINGS))/crossings.log; exit 1; }
 	cat $(ECO_CROSSINGS)
+
+# DRC windows that the ECO touched, against those that the ECO's whole run and any further draws
+# (make drc-seed-runs DRC_LEVEL=xbar_eco) judged
+.PHONY: eco-windows
+eco-windows:
+	$(PYTHON_EXE) tests/eco_windows.py $(ECO_LAYOUT_DIR)/start.def $(ECO_LAYOUT_DIR)/final.def $(ECO_SIGNOFF_DIR) \
+	  $(sort $(wildcard $(DRC_DIR)/xbar_eco-seed*))
+
+# the testbench's throughput workload on the patched RTL, ten seeds and one long run
+.PHONY: eco-throughput
+eco-throughput: eco-src
+	$(MAKE) throughput THROUGHPUT_DIR=$(BUILD)/throughput-eco RESET_RTL="$(ECO_CHECK_RTL)" THROUGHPUT_TB_DIR=$(ECO_SRC)/tb

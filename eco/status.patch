@@ -357,14 +357,14 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
 +
 +  // A read shows each bit as it was at some moment in the 4 clk cycles before the edge that ends
 +  // its setup phase; a change at either end of that window may go either way.
-+  function automatic void check_status(logic [31:0] value, real setup_end, real period);
++  function automatic void check_status(logic [31:0] value, real setup_start, real period);
 +    real from;
 +    int in_force;
 +    bit seen;
 +    bit allowed;
 +    string name;
 +    string states;
-+    from = setup_end - 4.0 * period - 0.002;
++    from = setup_start - 4.0 * period - 0.002;
 +    for (int b = 0; b < 7; b++) begin
 +      seen = b == 6 ? value[8] : value[b];
 +      in_force = 2;
@@ -373,15 +373,15 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
 +      for (int i = 0; i < status_time[b].size(); i++)
 +        if (status_time[b][i] <= from) begin
 +          in_force = status_value[b][i];
-+        end else if (status_time[b][i] <= setup_end + 0.002) begin
++        end else if (status_time[b][i] <= setup_start + 0.002) begin
 +          states = {states, $sformatf(", %0d from %0.3f ns", status_value[b][i], status_time[b][i])};
 +          if (status_value[b][i] == 2 || status_value[b][i] == seen) allowed = 1;
 +        end
 +      if (in_force == 2 || in_force == seen) allowed = 1;
 +      if (!allowed) begin
 +        name = b == 6 ? "RUNNING" : $sformatf("IDLE of port %0d", b);
-+        fail($sformatf("STATUS %08h, setup phase ending at %0.3f ns: %s reads %0d, pins give %0d%s", value,
-+                       setup_end, name, seen, in_force, states));
++        fail($sformatf("STATUS %08h, setup phase starting at %0.3f ns: %s reads %0d, pins give %0d%s", value,
++                       setup_start, name, seen, in_force, states));
 +      end
 +    end
 +  endfunction
@@ -403,15 +403,16 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
  
    function automatic void fail(string text);
      errors++;
-@@ -230,6 +232,7 @@
+@@ -230,6 +232,8 @@
      share_error_max = 0.0;
      grant_error_max = 0.0;
      apb_background = 0;
 +    apb_busy = 0;
++    pclk_edge = 0;
      preloaded = 0;
      name = "";
      weights_changed = 0;
-@@ -262,9 +265,12 @@
+@@ -262,9 +266,12 @@
          name = {name, string'(test[i])};
        end
      run_test(name);
@@ -424,7 +425,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    task automatic run_test(string name);
      int errors_before;
      errors_before = errors + model.errors + apb.errors;
-@@ -337,6 +343,7 @@
+@@ -337,6 +344,7 @@
      rst_n = 1;
      wait_exit();
      tick(4);
@@ -432,7 +433,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    // Falls between edges and rises 0.3 of a period after the given number of
-@@ -489,12 +496,154 @@
+@@ -489,12 +497,159 @@
      bit error;
      apb.write(addr, value, error);
      if (!error) fail($sformatf("write of %08h to %03h not refused", value, addr));
@@ -459,7 +460,8 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +    apb.read(12'h018, value, error);
 +    if (error) fail($sformatf("STATUS read refused, data %08h", value));
 +    if (value[31:9] != 0 || value[7:6] != 0) fail($sformatf("STATUS reads %08h, reserved bits set", value));
-+    model.check_status(value, apb.setup_end, period_ns);
++    // two synchronizer stages: STATUS shows the pins as of the edge that starts the setup phase
++    model.check_status(value, apb.setup_end - apb_period_ns, period_ns);
 +  endtask
 +
 +  task automatic expect_status(logic [31:0] want, string where);
@@ -468,20 +470,22 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +    if (value !== want) fail($sformatf("STATUS reads %08h %s, expected %08h", value, where, want));
 +  endtask
 +
-+  // Lines up a read of STATUS whose setup phase ends from lo to hi ns after clk edge T, at which
++  // Lines up a read of STATUS whose setup phase starts from lo to hi ns after clk edge T, at which
 +  // port p accepts a read of 8 beats (accept) or takes its waiting response.
 +  task automatic timed_status(int p, bit accept, real lo, real hi, logic [31:0] want, string where);
 +    real move;
++    real setup_start;
 +    real setup_end;
 +    int count;
 +    logic [31:0] value;
 +    for (int i = 0; i < 40; i++) begin
 +      @(posedge clk);
 +      move = $realtime + 24.0 * period_ns;
-+      setup_end = pclk_edge;
-+      while (setup_end <= move + lo) setup_end += apb_period_ns;
-+      if (setup_end <= move + hi) break;
-     end
++      setup_start = pclk_edge;
++      while (setup_start <= move + lo) setup_start += apb_period_ns;
++      if (setup_start <= move + hi) break;
++    end
++    setup_end = setup_start + apb_period_ns;
 +    fork
 +      begin
 +        while ($realtime < move - 2.5 * period_ns) @(posedge clk);
@@ -500,16 +504,16 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +        read_status(value);
 +      end
 +    join
-+    if (value !== want) fail($sformatf("STATUS reads %08h %s at %0.3f ns, setup phase ending at %0.3f ns, expected %08h",
-+                                       value, where, move, apb.setup_end, want));
++    if (value !== want) fail($sformatf("STATUS reads %08h %s at %0.3f ns, setup phase starting at %0.3f ns, expected %08h",
++                                       value, where, move, apb.setup_end - apb_period_ns, want));
 +    if (apb.setup_end - setup_end > 0.01 || setup_end - apb.setup_end > 0.01)
 +      fail($sformatf("STATUS setup phase ended at %0.3f ns, not %0.3f ns", apb.setup_end, setup_end));
 +  endtask
 +
 +  // One port's read waits on rsp_ready and another's write burst stops after its first beat.
-+  // STATUS shows both busy and the others idle: the read from just over 4 clk cycles after its
-+  // acceptance, and each until its last response is taken and from the first read whose setup
-+  // phase starts after that.
++  // STATUS shows both busy and the others idle: the read whose setup phase starts just over 4 clk
++  // cycles after its acceptance, and each until its last response is taken, and idle from the
++  // first read whose setup phase starts 4 clk cycles after that.
 +  task automatic status_held(int reader, int writer);
 +    logic [31:0] want;
 +    traffic.take_left[reader] = 0;
@@ -529,14 +533,14 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +    for (int i = 0; i < 200 && !(traffic.take_left[reader] == 0 && rsp_valid[reader]); i++) @(posedge clk);
 +    repeat (3) expect_status(want, $sformatf("with port %0d last beat withheld", reader));
 +    want[reader] = 1;
-+    timed_status(reader, 0, apb_period_ns + 0.2 * period_ns, apb_period_ns + period_ns, want,
++    timed_status(reader, 0, 4.1 * period_ns, 5.0 * period_ns, want,
 +                 $sformatf("after port %0d last beat taken", reader));
 +
 +    traffic.send_beats[writer] = -1;
 +    for (int i = 0; i < 200 && !(traffic.idle(writer) && rsp_valid[writer]); i++) @(posedge clk);
 +    if (!rsp_valid[writer]) fail($sformatf("port %0d completion not waiting", writer));
 +    repeat (3) expect_status(want, $sformatf("with port %0d completion withheld", writer));
-+    timed_status(writer, 0, apb_period_ns + 0.2 * period_ns, apb_period_ns + period_ns, 32'h13f,
++    timed_status(writer, 0, 4.1 * period_ns, 5.0 * period_ns, 32'h13f,
 +                 $sformatf("after port %0d completion taken", writer));
 +    traffic.take_left[reader] = -1;
 +    traffic.take_left[writer] = -1;
@@ -545,18 +549,20 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +
 +  // Ends a core reset so that the edge at which req_ready should rise, as at the last exit, comes
 +  // a little over 4 clk cycles before a pclk edge, and reads STATUS in the transfer whose setup
-+  // phase ends at that pclk edge, and once more: RUNNING reads 1 from 4 cycles after the rise.
++  // phase starts at that pclk edge, and once more: RUNNING reads 1 from 4 cycles after the rise.
 +  task automatic exit_with_status();
 +    real rise;
++    real setup_start;
 +    real setup_end;
 +    logic [31:0] value;
 +    for (int i = 0; i < 40; i++) begin
 +      @(posedge clk);
 +      rise = $realtime + real'(1 + model.exit_max) * period_ns;
-+      setup_end = pclk_edge;
-+      while (setup_end < rise + 4.1 * period_ns) setup_end += apb_period_ns;
-+      if (setup_end <= rise + 5.0 * period_ns) break;
-+    end
++      setup_start = pclk_edge;
++      while (setup_start < rise + 4.1 * period_ns) setup_start += apb_period_ns;
++      if (setup_start <= rise + 5.0 * period_ns) break;
+     end
++    setup_end = setup_start + apb_period_ns;
 +    #(period_ns * 0.3ns);
 +    rst_n = 1;
 +    fork
@@ -565,9 +571,9 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +        while ($realtime < setup_end - 2.0 * apb_period_ns - 0.01) @(posedge apb_pclk);
 +        #1ns;
 +        read_status(value);
-+        if (apb.setup_end >= model.exit_time + 4.0 * period_ns && !value[8])
-+          fail($sformatf("STATUS reads %08h, RUNNING 0 with its setup phase ending %0.3f ns after req_ready rose",
-+                         value, apb.setup_end - model.exit_time));
++        if (apb.setup_end - apb_period_ns >= model.exit_time + 4.0 * period_ns && !value[8])
++          fail($sformatf("STATUS reads %08h, RUNNING 0 with its setup phase starting %0.3f ns after req_ready rose",
++                         value, apb.setup_end - apb_period_ns - model.exit_time));
 +      end
 +    join
 +    read_status(value);
@@ -591,16 +597,18 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    // Grants at one bank with all six ports waiting, counted from their returns.
-@@ -735,6 +884,8 @@
+@@ -735,6 +890,10 @@
      expect_refused(12'h004, 32'hffff_fff0);
      set_weight(2, 15);
      expect_refused(12'h018, 32'd5);
 +    expect_refused(12'h018, 32'd0);
 +    expect_refused(12'h018, 32'hffff_ffff);
++    expect_refused(12'h01a, 32'd5);
++    expect_refused(12'h418, 32'd5);
      expect_refused(12'h01c, 32'd5);
      expect_refused(12'h020, 32'd5);
      expect_refused(12'h100, 32'd5);
-@@ -747,6 +898,10 @@
+@@ -747,6 +906,10 @@
  
      set_weights(1, 2, 3, 4, 3, 2);
      check_registers();
@@ -611,7 +619,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      measure_shares("1,2,3,4,3,2", 1200);
      set_weights(3, 1, 2, 1, 3, 2);
      measure_shares("3,1,2,1,3,2", 1200);
-@@ -803,6 +958,11 @@
+@@ -803,6 +966,14 @@
      drain(4000);
      $display("FIGURE backpressure_others_gbps_min %0.3f", others_min * 16.0 / period_ns);
      if (others_min < 0.95) fail($sformatf("other ports moved only %0.4f beats a cycle while port 2 was held", others_min));
@@ -620,10 +628,13 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +    status_held(2, 4);
 +    status_held(5, 0);
 +    status_held(1, 3);
++    status_held(4, 2);
++    status_held(0, 5);
++    status_held(3, 1);
    endtask
  
    // With its return channel stalled a port takes reads while one more burst
-@@ -882,12 +1042,11 @@
+@@ -882,12 +1053,11 @@
      rst_n = 0;
      set_weight(0, 3);
      set_weight(4, 1);
@@ -638,7 +649,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      check_exit_accepts();
      hot_bank(pick(0, 15));
      weights_changed = model.reset_exit_edge;
-@@ -905,7 +1064,13 @@
+@@ -905,7 +1075,13 @@
      set_all(50, 1, 8, WINDOW, 0, 30);
      tick(400);
      wait_mid_bursts(1);
@@ -653,30 +664,34 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      wait_exit();
      check_exit_accepts();
      tick(300);
-@@ -914,6 +1079,22 @@
+@@ -914,6 +1090,26 @@
      measure_shares("after two more resets", 1200);
      drain(4000);
  
-+    // a core reset drops a held read and an open burst
-+    traffic.take_left[1] = 0;
-+    traffic.send_beats[3] = 1;
-+    traffic.push_read(1, 12'(random_word()), 8);
-+    traffic.push_write(3, 12'(random_word()), 4);
++    // a core reset drops a held read and an open burst at every port
++    for (int p = 0; p < 6; p++) begin
++      traffic.take_left[p] = 0;
++      traffic.send_beats[p] = 1;
++      traffic.push_read(p, 12'(random_word()), 8);
++      traffic.push_write(p, 12'(random_word()), 4);
++    end
 +    tick(100);
-+    expect_status(32'h135, "with port 1 read held and port 3 burst open");
-+    traffic.send_beats[3] = 0;
++    expect_status(32'h100, "with reads held and bursts open");
++    for (int p = 0; p < 6; p++) traffic.send_beats[p] = 0;
 +    core_reset(20);
 +    wait_exit();
 +    tick(4);
-+    expect_status(32'h13f, "after a core reset dropped a held read and an open burst");
-+    traffic.take_left[1] = -1;
-+    traffic.send_beats[3] = -1;
++    expect_status(32'h13f, "after a core reset dropped held reads and open bursts");
++    for (int p = 0; p < 6; p++) begin
++      traffic.take_left[p] = -1;
++      traffic.send_beats[p] = -1;
++    end
 +    drain(2000);
 +
      cuts = 0;
      for (int p = 0; p < 6; p++) cuts += traffic.cut[p];
      if (cuts < 3) fail($sformatf("only %0d write bursts were cut by the resets", cuts));
-@@ -926,6 +1107,7 @@
+@@ -926,6 +1122,7 @@
      logic [31:0] value;
      bit error;
      longint reset_end;
@@ -684,7 +699,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      preload();
      hot_bank(pick(0, 15));
      set_weight(0, 3);
-@@ -962,7 +1144,18 @@
+@@ -962,7 +1159,18 @@
  
      set_weight(1, 2);
      measure_shares("after a write", 1200);
@@ -703,7 +718,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    task automatic test_reset_pulse();
-@@ -991,6 +1184,7 @@
+@@ -991,6 +1199,7 @@
      bit error;
      int p;
      int w;
@@ -711,7 +726,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      while (apb_background) begin
        repeat (pick(5, 40)) @(posedge apb_pclk);
        p = pick(0, 6);
-@@ -998,6 +1192,7 @@
+@@ -998,6 +1207,7 @@
        if (p == 6) begin
          apb.write(12'(pick(6, 1023) * 4), 32'(w), error);
          if (!error) fail("unmapped write not refused");
@@ -719,7 +734,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        end else begin
          apb.write(12'(4 * p), 32'(w), error);
          if (error != (w == 0)) fail($sformatf("write of %0d to weight %0d gave error %0b", w, p, error));
-@@ -1006,6 +1201,7 @@
+@@ -1006,6 +1216,7 @@
          if (error || value !== 32'(weights[p])) fail($sformatf("weight %0d reads %08h", p, value));
        end
      end
@@ -727,7 +742,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    task automatic test_random();
-@@ -1043,6 +1239,7 @@
+@@ -1043,6 +1254,7 @@
      apb_background = 0;
      drain(6000);
      tick(200);
@@ -787,3 +802,51 @@ diff -ruN a/tb/xbar_traffic.sv b/tb/xbar_traffic.sv
  
        if (!req_valid[p] || moved) begin
          if (!have_current[p]) begin
+diff -ruN a/tests/reset_xcheck_tb.sv b/tests/reset_xcheck_tb.sv
+--- a/tests/reset_xcheck_tb.sv
++++ b/tests/reset_xcheck_tb.sv
+@@ -348,6 +348,24 @@
+     end
+   endtask
+ 
++  // status register: every bit known, RUNNING set, and every port idle once quiet
++  task automatic status_read(bit quiet);
++    logic [31:0] read_data;
++    logic read_error;
++    bit read_answered;
++    apb_access(1'b0, 12'h018, 32'd0, read_data, read_error, read_answered);
++    if (!read_answered) begin
++      fail("status: no apb_pready within 8 cycles");
++    end else if ($isunknown(read_data) || read_error !== 1'b0) begin
++      fail($sformatf("status: read %h, apb_pslverr %b", read_data, read_error));
++    end else if (read_data[8] !== 1'b1 || (read_data & ~32'h13f) != 0 || (quiet && read_data !== 32'h13f)) begin
++      fail($sformatf("status: read %h %s", read_data, quiet ? "with every port quiet" : "in traffic"));
++    end else begin
++      passes++;
++      $display("PASS status: read %h %s, every bit known", read_data, quiet ? "with every port quiet" : "in traffic");
++    end
++  endtask
++
+   // sequence
+   initial begin
+     repeat (CORE_RESET_CYCLES) @(negedge clk);
+@@ -365,7 +383,10 @@
+     @(negedge clk);
+     traffic = 1'b1;
+     fork
+-      apb_exchange();
++      begin
++        status_read(1'b0);
++        apb_exchange();
++      end
+     join_none
+     for (int port = 0; port < PORTS; port++) begin
+       fork
+@@ -375,6 +396,7 @@
+     end
+     wait fork;
+     repeat (20) @(negedge clk);
++    status_read(1'b1);
+     report();
+   end
+ 

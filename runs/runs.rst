@@ -3,7 +3,7 @@ Runs
 
 Each row is a run that decided something, with its record where it has one. Setup is at the slow corner and hold at the fast one, on estimated wires up to the global route and on extracted wires after it. Area is the utilization of the core by cells, taps and macros. runs/signoff.csv is written by the sign-off command itself (``--record``, in ``make bank-signoff`` and ``make xbar-signoff``) from each whole run that reaches its verdict, and runs/signoff-runs.rst records the whole runs. Figures that time paths into or out of the bank macros rest on their typical-only views and are estimates.
 
-The records made before release 1.0 name commits ``a6a9892``, ``fe49853``, ``1f7be56`` and ``9c580f4``. Those commits were not kept: the session that made them was cut off before its work landed, and its changes were committed again, under other hashes, as ``7756a8c`` to ``84eaef8``. The release build of ``184b682``, which adds only the release switch of ``make signoff`` to them, rebuilt both levels with every sign-off figure equal, but for rounding, to those records (runs/bank-release-2.txt, runs/top-release-1.txt), and the project's own checks gave the same reports (runs/measure-6.txt, runs/checks-8.txt).
+The records made before release 1.0 name commits ``a6a9892``, ``fe49853``, ``1f7be56`` and ``9c580f4``. Those commits are not in the history. Their changes were committed again, under other hashes, as ``7756a8c`` to ``84eaef8``. The release build of ``184b682``, which adds only the release switch of ``make signoff`` to them, rebuilt both levels with every sign-off figure equal, but for rounding, to those records (runs/bank-release-2.txt, runs/top-release-1.txt), and the project's own checks gave the same reports (runs/measure-6.txt, runs/checks-8.txt).
 
 .. list-table::
    :header-rows: 1

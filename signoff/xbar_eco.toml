@@ -130,10 +130,11 @@ except = ["_65668_", "_65669_", "_65670_", "_65671_", "_65672_", "_65673_", "_65
 reason = "the read cone of u_apb.read_data[3:0] and u_apb.pslverr before the change: 25 gates and 16 buffers that have no load once those registers take the new decode, removed by the ECO stage, which lists each"
 
 # cells the ECO may add: 29 registers and 153 gates of the patched netlist's cones, 129 buffers
-# that part new loads from start nets, 38 repeaters of the design repair and one hold buffer
+# that part new loads from start nets, 28 and 8 repeaters of the two rounds of design repair and
+# one hold buffer (runs/eco-02.rst)
 [[goal]]
 figure = "cells_added"
-max = 350
+max = 348
 
 [[goal]]
 figure = "cells_moved"

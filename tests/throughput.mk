@@ -7,7 +7,8 @@ THROUGHPUT_PHASE = 4000
 THROUGHPUT_LONG_PHASE = 40000
 THROUGHPUT_MIN_GBPS = 17.0
 THROUGHPUT_TIMEOUT = 3600
-THROUGHPUT_FILES = $(RESET_MODELS) $(RESET_RTL) tb/xbar_model.sv tb/xbar_traffic.sv tb/xbar_apb_master.sv tb/xbar_tb.sv
+THROUGHPUT_TB_DIR ?= tb
+THROUGHPUT_FILES = $(RESET_MODELS) $(RESET_RTL) $(foreach file,xbar_model xbar_traffic xbar_apb_master xbar_tb,$(THROUGHPUT_TB_DIR)/$(file).sv)
 THROUGHPUT_RUNS = $(foreach seed,$(THROUGHPUT_SEEDS),seed-$(seed)) long-$(THROUGHPUT_LONG_SEED)
 THROUGHPUT_LOGS = $(foreach run,$(THROUGHPUT_RUNS),$(THROUGHPUT_DIR)/$(run).log)
 
