@@ -139,3 +139,19 @@ eco-windows:
 .PHONY: eco-throughput
 eco-throughput: eco-src
 	$(MAKE) throughput THROUGHPUT_DIR=$(BUILD)/throughput-eco RESET_RTL="$(ECO_CHECK_RTL)" THROUGHPUT_TB_DIR=$(ECO_SRC)/tb
+
+# picture of the touched area: the spine and the band, with the cells and nets that the ECO added
+ECO_PICTURE = $(ECO_LAYOUT_DIR)/status.png
+ECO_PICTURE_AREA = 150 90 300 420
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_LAYOUT_DIR)/added.txt: $(ECO_LAYOUT_DIR)/start.def $(ECO_LAYOUT_DIR)/final.def eco/added_cells.py
+	python3 eco/added_cells.py $^ > $@.tmp
+	mv $@.tmp $@
+
+$(ECO_PICTURE): $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/added.txt flow/top/status_picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_CELLS=$(ECO_LAYOUT_DIR)/added.txt PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	openroad -gui -threads $(THREADS) -no_init -no_splash -exit -log $(ECO_LAYOUT_DIR)/logs/status_picture.log \
+	  flow/top/status_picture.tcl > /dev/null
