@@ -109,24 +109,24 @@ Release 1.1 adds the read-only ``STATUS`` register at 0x018 (Interface, section 
      - The idle bits crossed to the APB pin registers at the left edge of the band, about 550 um from the host station. A repeated wire takes 1.6 to 1.95 ps/um at the slow corner, and a crossing of 1 um already uses 168 ps, so the host bit needed about 1,050 to 1,240 ps against the 938 ps that the crossing constraint allows (``set_max_delay -ignore_clock_latency 938``).
      - serious
      - The synchronizers are placed in the spine beside those of the weight load (about x = 227 to 236 um, y = 247 to 271 um), where ``apb_pclk`` already has leaf buffers. The longest crossing is then about 350 um (NAND0), an estimated 730 to 850 ps.
-     - whole sign-off of the ECO, with slack in ``func`` and ``shift`` at every corner, and the bus slack of the crossing wires measured on the ECO's routed top
+     - whole sign-off of the ECO, with slack in ``func`` and ``shift`` at every corner, and the bus slack of the crossing wires measured on the ECO's routed top. Run eco-02 passed both; the crossings are 131 to 170 um of routed wire, and the worst (NAND0) has 568.4 ps to spare (Plan, section Release 1.1)
    * - E2
      - ``+test=weights`` read 0x018 back and expected ``apb_pslverr`` high with data 0, so it fails on the patched design. The testbench already has twelve runs, the sign-off's limit, so a run of its own for ``STATUS`` would fail the design check.
      - moderate
      - ``+test=weights`` expects ``STATUS`` at 0x018 with ``apb_pslverr`` low, and the ``STATUS`` checks go into existing runs (``+test=backpressure``, ``+test=core_reset`` and ``+test=apb_reset``).
-     - testbench runs and design check of the ECO's sign-off
+     - testbench runs and design check of the ECO's sign-off, both passed in run eco-02 with twelve runs
    * - E3
      - The sign-off configuration has no entry for the RTL files. Left at the design file of release 1.0, the testbench would run on the old RTL, and the rtl check would compare the ECO's netlist with that RTL and fail.
      - moderate
      - The ECO's configuration names a design file of its own, which lists the patched RTL and testbench.
-     - whole sign-off of the ECO (design, testbench, rtl and equivalence checks on the patched RTL)
+     - whole sign-off of the ECO (design, testbench, rtl and equivalence checks on the patched RTL), passed in run eco-02
    * - E4
      - Synchronizers cleared by the APB reset would make the first read after it, which release 1.0 serves like any other, return ``RUNNING`` 0 while the core runs and every ``IDLE`` bit 0 while every port is quiet.
      - moderate
      - The idle and running synchronizers of ``STATUS`` have no reset. ``apb_pclk`` runs through an APB reset, so they hold the present state.
-     - ``+test=apb_reset``, with a ``STATUS`` read in the first APB transfer after an APB reset alone, in mid-traffic and with every port quiet, and the four-state reset check with the new bits
+     - ``+test=apb_reset``, with a ``STATUS`` read in the first APB transfer after an APB reset alone, in mid-traffic and with every port quiet, and the four-state reset check with the new bits, both passed (runs/eco-signoff-1.txt, runs/checks-9.txt)
    * - E5
      - The ECO stage had no repair step. A 550 um net from a new flop's QN carries about 94 fF against the 46 fF that DFFHQNx1 allows, and the new scan links need hold buffers. The repair stage of release 1.0 runs detailed placement over every cell and trims hold buffers, which moves and removes cells of the start database and fails the ``frozen`` check.
      - moderate
      - Every instance of the start database is locked first. Design and hold repair run on the new nets alone, and detailed placement moves only new cells.
-     - ``frozen`` check of the ECO's sign-off with its goals (no cell moved), the electrical and slack checks, and the scan shift simulation through the changed chains
+     - ``frozen`` check of the ECO's sign-off with its goals (no cell moved), the electrical and slack checks, and the scan shift simulation through the changed chains, all passed in run eco-02 with 348 cells added, 41 removed and none moved (runs/eco-02.rst, runs/checks-9.txt)

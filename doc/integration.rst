@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 493.24 x 494.64 um less a notch of 211.63 x 123.66 um at its lower-right corner, as routed (runs, top-11). The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The plan's first figure was 340 x 496 um. The partition came out of synthesis wider than planned and is sized for 48% utilization after routing (210.55 um against 135 um), and the outline follows from it by the derivation in Plan, section Floorplan. It is fixed with the RTL, which is frozen at commit ``b7c8518``.
+The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 493.24 x 494.64 um less a notch of 211.63 x 123.66 um at its lower-right corner, as routed (runs, top-11, and unchanged by the ECO of release 1.1, run eco-02). The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The plan's first figure was 340 x 496 um. The partition came out of synthesis wider than planned and is sized for 48% utilization after routing (210.55 um against 135 um), and the outline follows from it by the derivation in Plan, section Floorplan. It is fixed with the RTL, which is frozen at commit ``b7c8518``.
 
 .. table:: Outline, with the origin at the lower-left corner
 
@@ -77,7 +77,7 @@ chain   clock         ports                              flops   inverting    co
 4       ``apb_pclk``  ``scan_in[4]`` to ``scan_out[4]``  79      yes          the APB registers and the other ``apb_pclk`` flops
 ======  ============  =================================  ======  ===========  ==========================================================================
 
-Chains are shifted at 100 MHz on both clocks, and the ``shift`` constraints give every scan port 4.0 ns outside the block. The scan flops have only an inverted output, so a chain with an odd number of inversions delivers its data inverted at ``scan_out``. The lengths and inversions were traced and shifted on the routed netlists of runs bank-06 and top-11 (runs/checks-7.txt, and again in the build of release 1.0, runs/checks-8.txt).
+Chains are shifted at 100 MHz on both clocks, and the ``shift`` constraints give every scan port 4.0 ns outside the block. The scan flops have only an inverted output, so a chain with an odd number of inversions delivers its data inverted at ``scan_out``. The table gives release 1.0. The lengths and inversions were traced and shifted on the routed netlists of runs bank-06 and top-11 (runs/checks-7.txt, and again in the build of release 1.0, runs/checks-8.txt), and on the ECO's top of release 1.1, whose chains are 16,618, 16,621, 16,620, 16,618 and 89 flops long with the same inversions (runs/checks-9.txt).
 
 Power
 -----
@@ -87,14 +87,14 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Its pins are the M9 
 Timing from the views
 ---------------------
 
-The top was timed from its own Liberty views, as one instance in a parent netlist with the plain SDC of the corner, in a session that reads nothing else of the block. Its worst setup and hold there are within 0.4 ps of the port paths of the routed top under the same SDC and the flow's parasitics (22.0 ps against 22.4 ps of setup at the slow corner). The sign-off's figures for run top-11, equal in its first whole run and in the release run of release 1.0 (runs/top-signoff-5.txt, runs/top-release-1.txt, runs/signoff.csv), are lower because they cover every path inside the block and the sign-off's own extraction, with via resistance. The views show boundary paths only, so the parent must not read their slack as the block's sign-off.
+The top was timed from its own Liberty views, as one instance in a parent netlist with the plain SDC of the corner, in a session that reads nothing else of the block. Its worst setup and hold there are within 0.5 ps of the port paths of the routed top under the same SDC and the flow's parasitics (21.3 ps against 21.8 ps of setup at the slow corner for release 1.1, and 22.0 against 22.4 for release 1.0). The sign-off's figures (release 1.1: run eco-02, runs/eco-signoff-1.txt; release 1.0: run top-11, runs/top-release-1.txt; both in runs/signoff.csv) are lower because they cover every path inside the block and the sign-off's own extraction, with via resistance. The views show boundary paths only, so the parent must not read their slack as the block's sign-off.
 
 The Liberty views are written in ``func`` with ``scan_en`` held at 0, so they have no arcs through the scan chains. Shift timing of the scan ports in a parent must therefore come from the ``shift`` SDC and the block's own sign-off, which met shift at every corner (runs/top-release-1.txt).
 
 Views
 -----
 
-``make views`` builds every view of both levels from their final routed databases into ``build/xbar_bank/views`` and ``build/xbar/views``. The views described here come from run bank-06 (partition) and run top-11 (top) as rebuilt by ``make signoff`` from a clean checkout of commit ``184b682`` for release 1.0, which is the commit named in the generated figures. Each step has a content hash like the layout stages, so a view is written again only when an input changes.
+``make views`` builds every view of both levels of release 1.1 from their final routed databases into ``build/xbar_bank/views`` and ``build/xbar_eco/views``, and ``make views RELEASE=1.0`` those of release 1.0 into ``build/xbar/views``. The views of release 1.1 come from run bank-06 (partition) and run eco-02 (top), built from commit ``9bdd383`` (runs/views-2.txt), and the generated figures below are of them. Release 1.0's views came from the clean checkout of commit ``184b682`` (runs/views-1.txt). Each step has a content hash like the layout stages, so a view is written again only when an input changes.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ The kit has one set of extraction rules with one corner, so the flow's extractio
 
 The project's SDC counts its port budgets from the mean clock arrival at the registers, through the sign-off command's helper. The plain SDC resolves that reference: at each corner the helper's reference register is found on the routed database with its parasitics, and each input delay becomes the budget plus that register's late (``-max``) or early (``-min``) clock arrival, and each output delay the budget less its early (``-max``) or late (``-min``) arrival. The delays then count from the clock at the block's clock port, as the Liberty views do, and the file reads in any timer without the helper. Because the arrival differs by corner, the plain SDC comes in one file for each mode and corner, to be read with the Liberty view of the same corner. Values are in ps and fF, and each file names its reference register and arrivals in its header.
 
-Each plain SDC is read again in a fresh session on the routed database, without the helper, and its port slacks are compared with those under the project's SDC. With the timer's clock reconvergence credit switched off in both sessions, every port of both levels agrees within 0.01 ps in both modes and at every corner. With the credit on, inputs still agree, but outputs lose the credit that the project's SDC takes for the clock path shared with its reference register, up to 59.7 ps at the top and 25.3 ps in the partition. That credit is a property of the reference register rather than of the parent's flop, so the plain SDC is the more honest one for the parent, and the check holds it to never being more optimistic.
+Each plain SDC is read again in a fresh session on the routed database, without the helper, and its port slacks are compared with those under the project's SDC. With the timer's clock reconvergence credit switched off in both sessions, every port of both levels agrees within 0.01 ps in both modes and at every corner. With the credit on, inputs still agree, but outputs lose the credit that the project's SDC takes for the clock path shared with its reference register, up to 54.2 ps at the top of release 1.1 (59.7 ps at release 1.0) and 25.3 ps in the partition. That credit is a property of the reference register rather than of the parent's flop, so the plain SDC is the more honest one for the parent, and the check holds it to never being more optimistic.
 
 The bank and reorder macros have typical timing views only. Every figure that rests on them is an estimate, including the timing arcs of both levels' Liberty views that pass through a macro (the partition's macro paths and therefore its views at every corner), the timing of paths into and out of the macros, the macros' power, and the top's slack figures above.
 
@@ -150,6 +150,8 @@ Rebuilding
      - the abstract check on three spoilt abstracts, each of which must fail
    * - ``make integration-figures``
      - the figures below (``doc/integration_figures.rst``), from the views and the top's sign-off report
+   * - ``make eco-integration-figures``
+     - the same figures for release 1.1, from the ECO's views and its whole sign-off report
 
 ``make integration-figures`` reads the sign-off report of the top from ``INTEGRATION_SIGNOFF`` (by default the top's whole sign-off run) and names the runs given in ``INTEGRATION_RUNS``. It writes the tables below again from the build, so they follow a new build without hand edits.
 

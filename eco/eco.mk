@@ -155,3 +155,10 @@ $(ECO_PICTURE): $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/added.txt flow/top
 	PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	openroad -gui -threads $(THREADS) -no_init -no_splash -exit -log $(ECO_LAYOUT_DIR)/logs/status_picture.log \
 	  flow/top/status_picture.tcl > /dev/null
+
+# the integration figures of release 1.1, from the ECO's views and its whole sign-off
+ECO_INTEGRATION_RUNS ?= run eco-02 (top of release 1.1) and run bank-06 (partition)
+.PHONY: eco-integration-figures
+eco-integration-figures:
+	$(MAKE) integration-figures $(ECO_TOP) INTEGRATION_DIR=$(BUILD)/integration-eco \
+	  INTEGRATION_SIGNOFF=$(ECO_SIGNOFF_DIR)/report.json INTEGRATION_RUNS="$(ECO_INTEGRATION_RUNS)"

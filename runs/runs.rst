@@ -424,3 +424,35 @@ The records made before release 1.0 name commits ``a6a9892``, ``fe49853``, ``1f7
      - as routed
      - as routed
      - as routed
+   * - first ECO of release 1.1 on release 1.0's routed top, whole sign-off (eco-01)
+     - SIGNOFF FAIL: bench window, levels
+     - +14.9
+     - 0
+     - +9.7
+     - as routed
+     - passed in 500 of 2,500 windows
+     - 350 cells added, 41 removed
+   * - release 1.1: make signoff from a clean checkout of 9bdd383, partition (runs/bank-signoff-7.txt)
+     - SIGNOFF PASS
+     - +7.3
+     - 0
+     - +8.9
+     - as routed
+     - passed in 80 of 396 windows
+     - layout of bank-06 rebuilt
+   * - release 1.1: the ECO's top in the same make signoff (eco-02, runs/eco-signoff-1.txt)
+     - SIGNOFF PASS
+     - +12.9
+     - 0
+     - +9.7
+     - as routed
+     - passed in 500 of 2,500 windows; 84 of the 289 that the ECO touched never judged (runs/eco-windows-1.txt)
+     - 348 cells added, 41 removed, none moved; 8,453 um2 of cells
+   * - flat timing on the ECO's top in the same make signoff (runs/measure-7.txt)
+     - flat timing, func
+     - +14.8
+     - 0
+     - +8.9
+     - as routed
+     - as routed
+     - as routed

@@ -126,3 +126,17 @@ The layout pictures of this build are runs/release-1-xbar.png (the routed top) a
 
 .. image:: release-1-xbar_bank.png
    :width: 500
+
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_JOBS=8`` on a clean checkout of ``9bdd383`` rebuilt both levels, applied the ECO of release 1.1 to the top, and ran the whole sign-off of the partition and of the changed top (``signoff/xbar_eco.toml``) with ``--record``. The partition's run passed again with the figures of release 1.0. The top's run passed its ``[frozen]`` check and goals, with 348 cells added, 41 removed from the old read cone and none moved (runs/bank-signoff-7.txt, runs/eco-signoff-1.txt, runs/eco-02.rst):
+
+::
+
+   SIGNOFF PASS xbar_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       5 of 5 items passed, 219 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS xbar_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+An earlier whole run of the ECO on the first version of its stage failed only its testbench runs, which checked a window that the RTL does not meet, and ``levels``, for want of a partition run in that tree (runs/eco-01.rst). The runs of release 1.1 were made with ``--record`` and not as release runs.
