@@ -24,16 +24,16 @@ The read-data flops of ``IDLE`` bits 5:4 and of ``RUNNING`` were placed at the m
 
 ``levels`` found no run of the partition in that tree: its partition report had been copied from release 1.0's tree, whose GDS is the same layout written at another time. ``make signoff`` runs the partition's sign-off in the same tree.
 
-============================  ==========  ==========
+============================  ===========  ==========
 figure                        release 1.0  eco-01
-============================  ==========  ==========
-setup, top sign-off (ps)      +14.4       +14.9
-hold, top sign-off (ps)       +9.7        +9.7
-cells added                   -           350
-cells removed                 -           41
-cells moved or resized        -           0
-nets rerouted                 -           942
-route violations              0           0
-============================  ==========  ==========
+============================  ===========  ==========
+setup, top sign-off (ps)      +14.4        +14.9
+hold, top sign-off (ps)       +9.7         +9.7
+cells added                   -            350
+cells removed                 -            41
+cells moved or resized        -            0
+nets rerouted                 -            942
+route violations              0            0
+============================  ===========  ==========
 
 The scan shift through all six chains and the four-state reset check with the ``STATUS`` reads passed on this build (``make eco-checks``), and so did flat timing (setup +14.0 ps, hold +8.9 ps, worst ``req_data`` 625.0 ps against 630). The DRC windows that the ECO touched were not counted for this run.
