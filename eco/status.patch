@@ -355,7 +355,7 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
 +    end
 +  endfunction
 +
-+  // A read shows each bit as it was at some moment in the 4 clk cycles before the edge that ends
++  // A read shows each bit as it was at some moment in the 4 clk cycles before the edge that starts
 +  // its setup phase; a change at either end of that window may go either way.
 +  function automatic void check_status(logic [31:0] value, real setup_start, real period);
 +    real from;
