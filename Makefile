@@ -201,7 +201,6 @@ bank-equiv: $(BANK_EQUIV_DIR)/$(BANK_EQUIV_STAGE).v
 	$(EQUIVALENCE_CHECK)
 
 -include flow/top/top.mk
-include eco/eco.mk
 include flow/views.mk
 include tests/checks.mk
 include tests/measure.mk
@@ -212,7 +211,7 @@ include model/model.mk
 # floorplan, the placed partition proved equal to its RTL, and early sign-off of each placed level; independent targets, so make -j runs them side by side
 CI_DIR = $(BUILD)/ci
 .PHONY: ci ci-function-top ci-function-bank ci-flow ci-early-bank ci-early-top
-ci: ci-function-top ci-function-bank ci-function-eco ci-early-bank ci-early-top
+ci: ci-function-top ci-function-bank ci-early-bank ci-early-top
 
 ci-function-top:
 	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/xbar
@@ -236,20 +235,35 @@ ci-early-top: ci-flow
 	signoff run signoff/xbar.toml -j $(THREADS) -D bank_views=$(XBAR_BANK_PLACED_VIEWS) \
 	  --early $(XBAR_DIR)/7_detail_place.def --out $(CI_DIR)/xbar.early
 
-# every level from a clean checkout to GDS, release 1.0's top and the ECO of release 1.1 on it,
-# the whole sign-off of the partition and of the changed top, then the project's own checks on the
-# delivered design; each step runs even when one before it fails, and the target fails if any did
+# every level from a clean checkout to GDS, the whole sign-off of both levels, then the project's
+# own checks on the delivered design; each step runs even when one before it fails, and the target
+# fails if any did
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) bank-route || status=1; \
 	$(MAKE) bank-signoff || status=1; \
 	$(MAKE) xbar-route XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
-	$(MAKE) eco-route XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
-	$(MAKE) eco-signoff XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
-	$(MAKE) eco-checks XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
-	$(MAKE) eco-crossings XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
+	$(MAKE) xbar-signoff XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
+	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-reset || status=1; \
+	$(MAKE) -k measure XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
+	$(MAKE) status-crossings XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
 	exit $$status
+
+# length and slack of each crossing from a port's idle flag to its synchronizer, on the routed top
+STATUS_CROSSINGS = $(BUILD)/measure/crossings.tsv
+.PHONY: status-crossings
+status-crossings:
+	@mkdir -p $(dir $(STATUS_CROSSINGS))
+	XBAR_DIR=$(XBAR_DIR) CROSSINGS_REPORT=$(STATUS_CROSSINGS) SIGNOFF_MODE=func \
+	$(LAYOUT) -log $(dir $(STATUS_CROSSINGS))/crossings.log tests/status_crossings.tcl > /dev/null \
+	  || { tail -5 $(dir $(STATUS_CROSSINGS))/crossings.log; exit 1; }
+	cat $(STATUS_CROSSINGS)
+
+# hand-off views of this release; earlier releases are built from their own commits
+.PHONY: views
+views: level-views
 
 # More draws of the sign-off's DRC windows on a routed level, each run in a folder of its own,
 # then the windows that they and the level's whole run judged together, e.g.
@@ -258,8 +272,8 @@ DRC_LEVEL ?= xbar
 DRC_SEEDS ?= 2 3 4
 DRC_JOBS ?= $(THREADS)
 DRC_DIR = $(BUILD)/signoff/drc
-DRC_WHOLE = $(if $(filter xbar_eco,$(DRC_LEVEL)),$(ECO_SIGNOFF_DIR),$(if $(filter xbar,$(DRC_LEVEL)),$(XBAR_SIGNOFF_DIR),$(BANK_SIGNOFF_DIR)))
-DRC_VIEWS = $(if $(filter xbar xbar_eco,$(DRC_LEVEL)),-D bank_views=$(BANK_DIR)/views)
+DRC_WHOLE = $(if $(filter xbar,$(DRC_LEVEL)),$(XBAR_SIGNOFF_DIR),$(BANK_SIGNOFF_DIR))
+DRC_VIEWS = $(if $(filter xbar,$(DRC_LEVEL)),-D bank_views=$(BANK_DIR)/views)
 .PHONY: drc-seeds drc-seed-runs
 drc-seed-runs:
 	for seed in $(DRC_SEEDS); do \

@@ -113,6 +113,7 @@ module xbar
   logic                                         load_req;
   logic                                         load_ack;
   logic                                         running;
+  logic [PORTS-1:0]                             port_idle;
   logic [PORTS-1:0][WEIGHT_BITS-1:0]            weight_hold;
   logic [PORTS-1:0][WEIGHT_BITS-1:0]            weight;
 
@@ -180,6 +181,7 @@ module xbar
     .pslverr    (apb_pslverr),
     .load_ack   (load_ack),
     .running    (running),
+    .port_idle  (port_idle),
     .load_req   (load_req),
     .weight_hold(weight_hold)
   );
@@ -221,7 +223,8 @@ module xbar
     .take_write  (take_write[0]),
     .take_shared (take_shared[0]),
     .take_rob    (take_rob[0]),
-    .take_data   (take_data[0])
+    .take_data   (take_data[0]),
+    .idle        (port_idle[0])
   );
 
   xbar_station u_cpu (
@@ -250,7 +253,8 @@ module xbar
     .take_write  (take_write[1]),
     .take_shared (take_shared[1]),
     .take_rob    (take_rob[1]),
-    .take_data   (take_data[1])
+    .take_data   (take_data[1]),
+    .idle        (port_idle[1])
   );
 
   xbar_station u_nand0 (
@@ -279,7 +283,8 @@ module xbar
     .take_write  (take_write[2]),
     .take_shared (take_shared[2]),
     .take_rob    (take_rob[2]),
-    .take_data   (take_data[2])
+    .take_data   (take_data[2]),
+    .idle        (port_idle[2])
   );
 
   xbar_station u_nand1 (
@@ -308,7 +313,8 @@ module xbar
     .take_write  (take_write[3]),
     .take_shared (take_shared[3]),
     .take_rob    (take_rob[3]),
-    .take_data   (take_data[3])
+    .take_data   (take_data[3]),
+    .idle        (port_idle[3])
   );
 
   xbar_station u_ldpc (
@@ -337,7 +343,8 @@ module xbar
     .take_write  (take_write[4]),
     .take_shared (take_shared[4]),
     .take_rob    (take_rob[4]),
-    .take_data   (take_data[4])
+    .take_data   (take_data[4]),
+    .idle        (port_idle[4])
   );
 
   xbar_station u_dram (
@@ -366,7 +373,8 @@ module xbar
     .take_write  (take_write[5]),
     .take_shared (take_shared[5]),
     .take_rob    (take_rob[5]),
-    .take_data   (take_data[5])
+    .take_data   (take_data[5]),
+    .idle        (port_idle[5])
   );
 
   // hub

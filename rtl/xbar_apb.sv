@@ -21,10 +21,15 @@ module xbar_apb
   input  logic                                load_ack,
   input  logic                                running,
   output logic                                load_req,
+
+  // port idle flags, core side in clk
+  input  logic [PORTS-1:0]                    port_idle,
   output logic [PORTS-1:0][WEIGHT_BITS-1:0]   weight_hold
 );
 
   localparam int INDEX_BITS = $clog2(PORTS);
+  localparam logic [APB_ADDR_BITS-1:0] STATUS_ADDRESS = APB_ADDR_BITS'('h018);
+  localparam int RUNNING_BIT = 8;
   localparam logic [PORTS-1:0][WEIGHT_BITS-1:0] DEFAULT_WEIGHTS = {PORTS{WEIGHT_BITS'(1)}};
 
   logic                              reset_n;
@@ -33,12 +38,16 @@ module xbar_apb
   logic                              write;
   logic [APB_ADDR_BITS-1:0]          address;
   logic [WEIGHT_BITS-1:0]            write_data;
-  logic [WEIGHT_BITS-1:0]            read_data;
+  logic [PORTS-1:0]                  read_data;
+  logic                              read_running;
   logic [WEIGHT_BITS-1:0]            selected;
   logic [PORTS-1:0][WEIGHT_BITS-1:0] weight_reg;
   logic [INDEX_BITS-1:0]             index;
   logic                              setup;
   logic                              hit;
+  logic                              status_hit;
+  logic [PORTS-1:0]                  idle_seen;
+  logic                              status_running;
   logic                              refused;
   logic                              accepted;
   logic                              ack_seen;
@@ -73,7 +82,8 @@ module xbar_apb
   assign setup = select && !enable;
   assign index = address[2+:INDEX_BITS];
   assign hit = address[1:0] == 2'b00 && address[APB_ADDR_BITS-1:2] < (APB_ADDR_BITS-2)'(PORTS);
-  assign refused = !hit || (write && write_data == '0);
+  assign status_hit = address == STATUS_ADDRESS;
+  assign refused = !(hit || status_hit) || (write && (status_hit || write_data == '0));
   assign accepted = setup && write && !refused;
 
   always_comb begin
@@ -91,18 +101,26 @@ module xbar_apb
       pready <= 1'b0;
       pslverr <= 1'b0;
       read_data <= '0;
+      read_running <= 1'b0;
     end else begin
       pready <= setup;
       pslverr <= setup && refused;
       if (setup && !write && hit) begin
-        read_data <= selected;
+        read_data <= PORTS'(selected);
+      end else if (setup && !write && status_hit) begin
+        read_data <= idle_seen;
       end else begin
         read_data <= '0;
       end
+      read_running <= setup && !write && status_hit && status_running;
     end
   end
 
-  assign prdata = APB_DATA_BITS'(read_data);
+  always_comb begin
+    prdata = '0;
+    prdata[PORTS-1:0] = read_data;
+    prdata[RUNNING_BIT] = read_running;
+  end
 
   // weight registers
   always_ff @(posedge pclk) begin
@@ -136,6 +154,29 @@ module xbar_apb
     .rst_n(reset_n),
     .d    (running),
     .q    (running_seen)
+  );
+
+  // status
+  // these synchronizers have no reset, because apb_pclk runs through an apb reset and the
+  // first read after it must see the present state
+  xbar_sync #(
+    .WIDTH      (PORTS),
+    .RESET_VALUE('0)
+  ) u_idle_sync (
+    .clk  (pclk),
+    .rst_n(1'b1),
+    .d    (port_idle),
+    .q    (idle_seen)
+  );
+
+  xbar_sync #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b0)
+  ) u_status_running_sync (
+    .clk  (pclk),
+    .rst_n(1'b1),
+    .d    (running),
+    .q    (status_running)
   );
 
   // a load starts only with the previous handshake closed and the core out of

@@ -30,7 +30,9 @@ module xbar_station
   input  logic                     take_write,
   input  logic                     take_shared,
   input  logic [ROB_BITS-1:0]      take_rob,
-  input  logic [DATA_BITS-1:0]     take_data
+  input  logic [DATA_BITS-1:0]     take_data,
+
+  output logic                     idle
 );
 
   localparam int HALF_BITS = DATA_BITS / 2;
@@ -92,7 +94,8 @@ module xbar_station
     .tags_len     (tags_len),
     .rsp_left     (rsp_left),
     .rsp_left_last(rsp_left_last),
-    .silent_left  (silent_left)
+    .silent_left  (silent_left),
+    .idle         (idle)
   );
 
   xbar_station_tags u_tags (

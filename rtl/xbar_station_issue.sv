@@ -34,7 +34,10 @@ module xbar_station_issue
   // beats and transfers that have left the port
   input  logic                     rsp_left,
   input  logic                     rsp_left_last,
-  input  logic                     silent_left
+  input  logic                     silent_left,
+
+  // nothing held, for the status register
+  output logic                     idle
 );
 
   localparam int BANK_BITS = $clog2(BANKS);
@@ -98,6 +101,9 @@ module xbar_station_issue
   logic    [LEN_BITS+1:0]                  skid_beats;
   logic                                    skid_full;
   logic                                    ready_next;
+  logic                                    burst_open;
+  logic                                    burst_open_next;
+  logic                                    idle_next;
 
   assign request = header_t'(req_hdr);
   assign accept = req_valid & req_ready;
@@ -294,6 +300,29 @@ module xbar_station_issue
       req_ready <= 1'b0;
     end else begin
       req_ready <= ready_next;
+    end
+  end
+
+  // port idle status
+  // a write burst is open from its first beat in the head register until its last beat is
+  // there, so the port never reads idle between two beats of one burst
+  always_comb begin
+    if (head_valid && head.write) begin
+      burst_open_next = head.len != '0;
+    end else begin
+      burst_open_next = burst_open;
+    end
+  end
+
+  assign idle_next = ~head_valid & ~spare_valid & ~burst_open & (transfer_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_open <= 1'b0;
+      idle <= 1'b1;
+    end else begin
+      burst_open <= burst_open_next;
+      idle <= idle_next;
     end
   end
 

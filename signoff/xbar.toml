@@ -42,15 +42,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "spine flops are swapped to scan flops after the floorplan and stitched after global placement, each clk chain through one partition's chain; each partition's scan_in, tied off in synthesis, then comes from a spine flop and is read only in shift"
 
-# the weight registers are 4 bits wide; Interface, section APB registers: bits 31:4 read as 0 and are ignored on a write
+# weights are 4 bits wide and STATUS uses bits 8 and 5:0; Interface, section APB registers: other bits read as 0
 [[allow]]
 what = "constant_output"
-names = ["apb_prdata[4]", "apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]", "apb_prdata[8]", "apb_prdata[9]",
+names = ["apb_prdata[6]", "apb_prdata[7]", "apb_prdata[9]",
   "apb_prdata[10]", "apb_prdata[11]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]",
   "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]",
   "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]",
   "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
-reason = "bits 31:4 of every APB register read as 0 (Interface, section APB registers)"
+reason = "bits 31:9 and 7:6 of every APB register read as 0 (Interface, section APB registers)"
 
 [[allow]]
 what = "unread_input"
@@ -89,6 +89,13 @@ from = ["u_weights.load_ack", "u_weights.running"]
 to = ["u_apb.u_ack_sync.stage1", "u_apb.u_running_sync.stage1"]
 gated_by = ["u_apb.reset_n"]
 reason = "load acknowledge and core-running levels back to the APB block; the stages clear with its synchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_issue.idle", "u_cpu.u_issue.idle", "u_nand0.u_issue.idle", "u_nand1.u_issue.idle",
+  "u_ldpc.u_issue.idle", "u_dram.u_issue.idle", "u_weights.running"]
+to = ["u_apb.u_idle_sync.stage1", "u_apb.u_status_running_sync.stage1"]
+reason = "port idle flags and the core-running level for STATUS, one two-flop synchronizer a bit with no reset, so that the first read after an APB reset sees the present state; the bits are independent"
 
 [[crossing]]
 scheme = "qualified"

@@ -31,6 +31,9 @@ module xbar_apb_master (
   int phase;
   int waited;
 
+  // time of the edge that ends the last setup phase
+  realtime setup_end;
+
   initial begin
     psel = 0;
     penable = 0;
@@ -50,6 +53,7 @@ module xbar_apb_master (
     result_error = 0;
     phase = FREE;
     waited = 0;
+    setup_end = 0;
   end
 
   function automatic void fail(string text);
@@ -77,6 +81,7 @@ module xbar_apb_master (
           phase = SETUP;
         end
       SETUP: begin
+        setup_end = $realtime;
         penable <= 1;
         waited = 0;
         phase = ACCESS;

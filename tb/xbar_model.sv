@@ -97,6 +97,12 @@ module xbar_model (
   longint ready_low [6];
   bit age_reported [6];
 
+  // STATUS, from the pins: bits 0 to 5 a port's idle state, 6 the core's running state, each 2
+  // while either value is allowed, with the times at which they changed
+  real status_time [int][$];
+  int status_value [int][$];
+  real exit_time;
+
   // previous return channel, for the hold check
   logic [5:0] held;
   logic [127:0] held_data [6];
@@ -133,6 +139,11 @@ module xbar_model (
     set_age_round(ROUND_LIMIT);
     age_max = 0;
     age_test_max = 0;
+    exit_time = 0;
+    for (int b = 0; b < 7; b++) begin
+      status_time[b] = {0.0};
+      status_value[b] = {2};
+    end
     for (int a = 0; a < 4096; a++) history[a] = {};
     for (int p = 0; p < 6; p++) begin
       expected[p] = {};
@@ -453,6 +464,7 @@ module xbar_model (
       in_reset = 0;
       active = 1;
       reset_exit_edge = cycle;
+      exit_time = $realtime;
       exit_valid = req_valid;
       resets_seen++;
       return;
@@ -502,7 +514,62 @@ module xbar_model (
     end
 
     if (!rst_n && !in_reset) enter_reset();
+    note_status();
   end
+
+  // status
+
+  // A port is idle when every response to what it accepted has been taken and no write burst is
+  // open. A core reset drops everything within 8 cycles. Running is 0 from then until rst_n is
+  // sampled high, and 1 from the edge at which req_ready rises.
+  function automatic void note_status();
+    int value;
+    for (int b = 0; b < 7; b++) begin
+      if (in_reset && cycle < reset_low_edge + 8) value = 2;
+      else if (b == 6) value = !in_reset ? 1 : reset_high_edge == 0 ? 0 : 2;
+      else if (in_reset) value = 1;
+      else value = expected[b].size() == 0 && burst_beats[b] == 0;
+      if (value != status_value[b][$]) begin
+        status_time[b].push_back($realtime);
+        status_value[b].push_back(value);
+      end
+      while (status_time[b].size() > 1 && status_time[b][1] < $realtime - 200.0) begin
+        status_time[b].delete(0);
+        status_value[b].delete(0);
+      end
+    end
+  endfunction
+
+  // A read shows each bit as it was at some moment in the 4 clk cycles before the edge that starts
+  // its setup phase; a change at either end of that window may go either way.
+  function automatic void check_status(logic [31:0] value, real setup_start, real period);
+    real from;
+    int in_force;
+    bit seen;
+    bit allowed;
+    string name;
+    string states;
+    from = setup_start - 4.0 * period - 0.002;
+    for (int b = 0; b < 7; b++) begin
+      seen = b == 6 ? value[8] : value[b];
+      in_force = 2;
+      allowed = 0;
+      states = "";
+      for (int i = 0; i < status_time[b].size(); i++)
+        if (status_time[b][i] <= from) begin
+          in_force = status_value[b][i];
+        end else if (status_time[b][i] <= setup_start + 0.002) begin
+          states = {states, $sformatf(", %0d from %0.3f ns", status_value[b][i], status_time[b][i])};
+          if (status_value[b][i] == 2 || status_value[b][i] == seen) allowed = 1;
+        end
+      if (in_force == 2 || in_force == seen) allowed = 1;
+      if (!allowed) begin
+        name = b == 6 ? "RUNNING" : $sformatf("IDLE of port %0d", b);
+        fail($sformatf("STATUS %08h, setup phase starting at %0.3f ns: %s reads %0d, pins give %0d%s", value,
+                       setup_start, name, seen, in_force, states));
+      end
+    end
+  endfunction
 
   // helpers for the testbench
 

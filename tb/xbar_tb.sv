@@ -171,8 +171,10 @@ module xbar_tb;
   real share_error_max;
   real grant_error_max;
   bit apb_background;
+  bit apb_busy;
   bit preloaded;
   int unsigned state;
+  realtime pclk_edge;
 
   function automatic void fail(string text);
     errors++;
@@ -230,6 +232,8 @@ module xbar_tb;
     share_error_max = 0.0;
     grant_error_max = 0.0;
     apb_background = 0;
+    apb_busy = 0;
+    pclk_edge = 0;
     preloaded = 0;
     name = "";
     weights_changed = 0;
@@ -262,8 +266,11 @@ module xbar_tb;
         name = {name, string'(test[i])};
       end
     run_test(name);
+    expect_status(32'h13f, "at the end of the run");
     finish_run();
   end
+
+  always @(posedge apb_pclk) pclk_edge = $realtime;
 
   task automatic run_test(string name);
     int errors_before;
@@ -337,6 +344,7 @@ module xbar_tb;
     rst_n = 1;
     wait_exit();
     tick(4);
+    expect_status(32'h13f, "after the first reset");
   endtask
 
   // Falls between edges and rises 0.3 of a period after the given number of
@@ -489,12 +497,159 @@ module xbar_tb;
     bit error;
     apb.write(addr, value, error);
     if (!error) fail($sformatf("write of %08h to %03h not refused", value, addr));
-    apb.read(addr, data, error);
-    if (addr < 12'h018 && addr[1:0] == 0) begin
-      if (error || data !== 32'(weights[addr / 4])) fail($sformatf("register %03h reads %08h after a refused write", addr, data));
+    if (addr == 12'h018) begin
+      read_status(data);
+      if (!data[8]) fail($sformatf("STATUS reads %08h after a refused write, RUNNING 0", data));
     end else begin
-      if (!error || data !== 0) fail($sformatf("unmapped %03h reads %08h error %0b", addr, data, error));
+      apb.read(addr, data, error);
+      if (addr < 12'h018 && addr[1:0] == 0) begin
+        if (error || data !== 32'(weights[addr / 4])) fail($sformatf("register %03h reads %08h after a refused write", addr, data));
+      end else begin
+        if (!error || data !== 0) fail($sformatf("unmapped %03h reads %08h error %0b", addr, data, error));
+      end
     end
+  endtask
+
+  // STATUS: pslverr low, bits 31:9 and 7:6 zero, and each bit as the model allows
+  task automatic read_status(output logic [31:0] value);
+    bit error;
+    apb.read(12'h018, value, error);
+    if (error) fail($sformatf("STATUS read refused, data %08h", value));
+    if (value[31:9] != 0 || value[7:6] != 0) fail($sformatf("STATUS reads %08h, reserved bits set", value));
+    // two synchronizer stages: STATUS shows the pins as of the edge that starts the setup phase
+    model.check_status(value, apb.setup_end - apb_period_ns, period_ns);
+  endtask
+
+  task automatic expect_status(logic [31:0] want, string where);
+    logic [31:0] value;
+    read_status(value);
+    if (value !== want) fail($sformatf("STATUS reads %08h %s, expected %08h", value, where, want));
+  endtask
+
+  // Lines up a read of STATUS whose setup phase starts from lo to hi ns after clk edge T, at which
+  // port p accepts a read of 8 beats (accept) or takes its waiting response.
+  task automatic timed_status(int p, bit accept, real lo, real hi, logic [31:0] want, string where);
+    real move;
+    real setup_start;
+    real setup_end;
+    int count;
+    logic [31:0] value;
+    for (int i = 0; i < 40; i++) begin
+      @(posedge clk);
+      move = $realtime + 24.0 * period_ns;
+      setup_start = pclk_edge;
+      while (setup_start <= move + lo) setup_start += apb_period_ns;
+      if (setup_start <= move + hi) break;
+    end
+    setup_end = setup_start + apb_period_ns;
+    fork
+      begin
+        while ($realtime < move - 2.5 * period_ns) @(posedge clk);
+        #(period_ns * 0.2ns);
+        count = accept ? traffic.accepted[p] : model.returned[p];
+        if (accept) traffic.push_read(p, 12'(random_word()), 8);
+        else traffic.take_left[p] = 1;
+        tick(2);
+        #(period_ns * 0.1ns);
+        if ((accept ? traffic.accepted[p] : model.returned[p]) != count + 1)
+          fail($sformatf("port %0d did not %s at %0.3f ns", p, accept ? "accept" : "take", move));
+      end
+      begin
+        while ($realtime < setup_end - 2.0 * apb_period_ns - 0.01) @(posedge apb_pclk);
+        #1ns;
+        read_status(value);
+      end
+    join
+    if (value !== want) fail($sformatf("STATUS reads %08h %s at %0.3f ns, setup phase starting at %0.3f ns, expected %08h",
+                                       value, where, move, apb.setup_end - apb_period_ns, want));
+    if (apb.setup_end - setup_end > 0.01 || setup_end - apb.setup_end > 0.01)
+      fail($sformatf("STATUS setup phase ended at %0.3f ns, not %0.3f ns", apb.setup_end, setup_end));
+  endtask
+
+  // One port's read waits on rsp_ready and another's write burst stops after its first beat.
+  // STATUS shows both busy and the others idle: the read whose setup phase starts just over 4 clk
+  // cycles after its acceptance, and each until its last response is taken, and idle from the
+  // first read whose setup phase starts 4 clk cycles after that.
+  task automatic status_held(int reader, int writer);
+    logic [31:0] want;
+    traffic.take_left[reader] = 0;
+    traffic.take_left[writer] = 0;
+    traffic.send_beats[writer] = 1;
+    traffic.push_write(writer, 12'(random_word()), pick(2, 8));
+    tick(150);
+    if (!traffic.mid_write_burst(writer)) fail($sformatf("port %0d burst not open", writer));
+    want = 32'h13f & ~(32'd1 << reader) & ~(32'd1 << writer);
+    timed_status(reader, 1, 4.1 * period_ns, 5.0 * period_ns, want,
+                 $sformatf("with port %0d read accepted and port %0d burst open", reader, writer));
+    tick(100);
+    if (!rsp_valid[reader]) fail($sformatf("port %0d read not waiting", reader));
+    expect_status(want, $sformatf("with port %0d read held and port %0d burst open", reader, writer));
+
+    traffic.take_left[reader] = 7;
+    for (int i = 0; i < 200 && !(traffic.take_left[reader] == 0 && rsp_valid[reader]); i++) @(posedge clk);
+    repeat (3) expect_status(want, $sformatf("with port %0d last beat withheld", reader));
+    want[reader] = 1;
+    timed_status(reader, 0, 4.1 * period_ns, 5.0 * period_ns, want,
+                 $sformatf("after port %0d last beat taken", reader));
+
+    traffic.send_beats[writer] = -1;
+    for (int i = 0; i < 200 && !(traffic.idle(writer) && rsp_valid[writer]); i++) @(posedge clk);
+    if (!rsp_valid[writer]) fail($sformatf("port %0d completion not waiting", writer));
+    repeat (3) expect_status(want, $sformatf("with port %0d completion withheld", writer));
+    timed_status(writer, 0, 4.1 * period_ns, 5.0 * period_ns, 32'h13f,
+                 $sformatf("after port %0d completion taken", writer));
+    traffic.take_left[reader] = -1;
+    traffic.take_left[writer] = -1;
+    drain(1000);
+  endtask
+
+  // Ends a core reset so that the edge at which req_ready should rise, as at the last exit, comes
+  // a little over 4 clk cycles before a pclk edge, and reads STATUS in the transfer whose setup
+  // phase starts at that pclk edge, and once more: RUNNING reads 1 from 4 cycles after the rise.
+  task automatic exit_with_status();
+    real rise;
+    real setup_start;
+    real setup_end;
+    logic [31:0] value;
+    for (int i = 0; i < 40; i++) begin
+      @(posedge clk);
+      rise = $realtime + real'(1 + model.exit_max) * period_ns;
+      setup_start = pclk_edge;
+      while (setup_start < rise + 4.1 * period_ns) setup_start += apb_period_ns;
+      if (setup_start <= rise + 5.0 * period_ns) break;
+    end
+    setup_end = setup_start + apb_period_ns;
+    #(period_ns * 0.3ns);
+    rst_n = 1;
+    fork
+      wait_exit();
+      begin
+        while ($realtime < setup_end - 2.0 * apb_period_ns - 0.01) @(posedge apb_pclk);
+        #1ns;
+        read_status(value);
+        if (apb.setup_end - apb_period_ns >= model.exit_time + 4.0 * period_ns && !value[8])
+          fail($sformatf("STATUS reads %08h, RUNNING 0 with its setup phase starting %0.3f ns after req_ready rose",
+                         value, apb.setup_end - apb_period_ns - model.exit_time));
+      end
+    join
+    read_status(value);
+    if (!value[8]) fail($sformatf("STATUS reads %08h after the core reset, RUNNING 0", value));
+  endtask
+
+  // apb reset alone, then STATUS in the first transfer, placed as in test_apb_reset
+  task automatic apb_reset_status(output logic [31:0] value);
+    @(posedge apb_pclk);
+    #(apb_period_ns * 0.3ns);
+    apb_presetn = 0;
+    repeat (4) @(posedge apb_pclk);
+    #(apb_period_ns * 0.4ns);
+    apb_presetn = 1;
+    for (int p = 0; p < 6; p++) weights[p] = 1;
+    weights_changed = model.cycle;
+    @(posedge apb_pclk);
+    repeat (2) @(posedge apb_pclk);
+    #1ns;
+    read_status(value);
   endtask
 
   // Grants at one bank with all six ports waiting, counted from their returns.
@@ -735,6 +890,10 @@ module xbar_tb;
     expect_refused(12'h004, 32'hffff_fff0);
     set_weight(2, 15);
     expect_refused(12'h018, 32'd5);
+    expect_refused(12'h018, 32'd0);
+    expect_refused(12'h018, 32'hffff_ffff);
+    expect_refused(12'h01a, 32'd5);
+    expect_refused(12'h418, 32'd5);
     expect_refused(12'h01c, 32'd5);
     expect_refused(12'h020, 32'd5);
     expect_refused(12'h100, 32'd5);
@@ -747,6 +906,10 @@ module xbar_tb;
 
     set_weights(1, 2, 3, 4, 3, 2);
     check_registers();
+    // a refused STATUS write loads nothing
+    expect_refused(12'h018, 32'd9);
+    check_registers();
+    weights_changed = model.cycle;
     measure_shares("1,2,3,4,3,2", 1200);
     set_weights(3, 1, 2, 1, 3, 2);
     measure_shares("3,1,2,1,3,2", 1200);
@@ -803,6 +966,14 @@ module xbar_tb;
     drain(4000);
     $display("FIGURE backpressure_others_gbps_min %0.3f", others_min * 16.0 / period_ns);
     if (others_min < 0.95) fail($sformatf("other ports moved only %0.4f beats a cycle while port 2 was held", others_min));
+
+    expect_status(32'h13f, "after a drain");
+    status_held(2, 4);
+    status_held(5, 0);
+    status_held(1, 3);
+    status_held(4, 2);
+    status_held(0, 5);
+    status_held(3, 1);
   endtask
 
   // With its return channel stalled a port takes reads while one more burst
@@ -882,12 +1053,11 @@ module xbar_tb;
     rst_n = 0;
     set_weight(0, 3);
     set_weight(4, 1);
+    expect_status(32'h03f, "in a core reset");
     // the upper half is only preloaded, so this first read has one right answer
     traffic.push_first_read(5, 12'(2048 + pick(0, 2047)), 4);
     tick(10);
-    #(period_ns * 0.3ns);
-    rst_n = 1;
-    wait_exit();
+    exit_with_status();
     check_exit_accepts();
     hot_bank(pick(0, 15));
     weights_changed = model.reset_exit_edge;
@@ -905,7 +1075,13 @@ module xbar_tb;
     set_all(50, 1, 8, WINDOW, 0, 30);
     tick(400);
     wait_mid_bursts(1);
-    core_reset(40);
+    fork
+      core_reset(40);
+      begin
+        tick(10);
+        expect_status(32'h03f, "in a core reset with returns stalled");
+      end
+    join
     wait_exit();
     check_exit_accepts();
     tick(300);
@@ -913,6 +1089,26 @@ module xbar_tb;
     weights_changed = model.reset_exit_edge;
     measure_shares("after two more resets", 1200);
     drain(4000);
+
+    // a core reset drops a held read and an open burst at every port
+    for (int p = 0; p < 6; p++) begin
+      traffic.take_left[p] = 0;
+      traffic.send_beats[p] = 1;
+      traffic.push_read(p, 12'(random_word()), 8);
+      traffic.push_write(p, 12'(random_word()), 4);
+    end
+    tick(100);
+    expect_status(32'h100, "with reads held and bursts open");
+    for (int p = 0; p < 6; p++) traffic.send_beats[p] = 0;
+    core_reset(20);
+    wait_exit();
+    tick(4);
+    expect_status(32'h13f, "after a core reset dropped held reads and open bursts");
+    for (int p = 0; p < 6; p++) begin
+      traffic.take_left[p] = -1;
+      traffic.send_beats[p] = -1;
+    end
+    drain(2000);
 
     cuts = 0;
     for (int p = 0; p < 6; p++) cuts += traffic.cut[p];
@@ -926,6 +1122,7 @@ module xbar_tb;
     logic [31:0] value;
     bit error;
     longint reset_end;
+    int held;
     preload();
     hot_bank(pick(0, 15));
     set_weight(0, 3);
@@ -962,7 +1159,18 @@ module xbar_tb;
 
     set_weight(1, 2);
     measure_shares("after a write", 1200);
+
+    // STATUS first after an apb reset, with a port held busy and then quiet
+    held = pick(0, 5);
+    traffic.take_left[held] = 0;
+    for (int i = 0; i < 200 && model.expected[held].size() == 0; i++) @(posedge clk);
+    apb_reset_status(value);
+    if (value[held] || !value[8]) fail($sformatf("STATUS reads %08h first after an apb reset, port %0d held", value, held));
+    traffic.take_left[held] = -1;
     drain(4000);
+    apb_reset_status(value);
+    if (value !== 32'h13f) fail($sformatf("STATUS reads %08h first after an apb reset, quiet", value));
+    check_registers();
   endtask
 
   task automatic test_reset_pulse();
@@ -991,6 +1199,7 @@ module xbar_tb;
     bit error;
     int p;
     int w;
+    apb_busy = 1;
     while (apb_background) begin
       repeat (pick(5, 40)) @(posedge apb_pclk);
       p = pick(0, 6);
@@ -998,6 +1207,7 @@ module xbar_tb;
       if (p == 6) begin
         apb.write(12'(pick(6, 1023) * 4), 32'(w), error);
         if (!error) fail("unmapped write not refused");
+        read_status(value);
       end else begin
         apb.write(12'(4 * p), 32'(w), error);
         if (error != (w == 0)) fail($sformatf("write of %0d to weight %0d gave error %0b", w, p, error));
@@ -1006,6 +1216,7 @@ module xbar_tb;
         if (error || value !== 32'(weights[p])) fail($sformatf("weight %0d reads %08h", p, value));
       end
     end
+    apb_busy = 0;
   endtask
 
   task automatic test_random();
@@ -1043,6 +1254,7 @@ module xbar_tb;
     apb_background = 0;
     drain(6000);
     tick(200);
+    wait (!apb_busy);
     $display("%0d apb accesses alongside", apb.transfers);
   endtask
 

@@ -48,6 +48,10 @@ module xbar_traffic (
   // directed bursts go ahead of random ones
   burst_t directed [int][$];
 
+  // holds: returns still to take, and beats of a write burst to send (-1 for no limit)
+  int take_left [6];
+  int send_beats [6];
+
   // driver state
   burst_t current [6];
   bit have_current [6];
@@ -94,6 +98,8 @@ module xbar_traffic (
       bank_set[p] = 16'hffff;
       gap_percent[p] = 0;
       ready_percent[p] = 100;
+      take_left[p] = -1;
+      send_beats[p] = -1;
       have_current[p] = 0;
       beat[p] = 0;
       quiet[p] = 0;
@@ -255,6 +261,7 @@ module xbar_traffic (
   endfunction
 
   function automatic bit may_send(int p);
+    if (current[p].write && send_beats[p] >= 0 && beat[p] >= send_beats[p]) return 0;
     if (current[p].after_count == 0) return 1;
     return completions[current[p].after_port] >= current[p].after_count;
   endfunction
@@ -265,8 +272,10 @@ module xbar_traffic (
     bit moved;
     cycle++;
 
-    for (int p = 0; p < 6; p++)
+    for (int p = 0; p < 6; p++) begin
       if (rsp_valid[p] && rsp_ready[p] && rsp_write[p]) completions[p]++;
+      if (rsp_valid[p] && rsp_ready[p] && take_left[p] > 0) take_left[p]--;
+    end
 
     for (int p = 0; p < 6; p++) begin
       moved = req_valid[p] && req_ready[p];
@@ -305,7 +314,7 @@ module xbar_traffic (
         continue;
       end
 
-      rsp_ready[p] <= pick(0, 99) < ready_percent[p];
+      rsp_ready[p] <= pick(0, 99) < ready_percent[p] && take_left[p] != 0;
 
       if (!req_valid[p] || moved) begin
         if (!have_current[p]) begin

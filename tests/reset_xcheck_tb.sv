@@ -348,6 +348,24 @@ module reset_xcheck_tb;
     end
   endtask
 
+  // status register: every bit known, RUNNING set, and every port idle once quiet
+  task automatic status_read(bit quiet);
+    logic [31:0] read_data;
+    logic read_error;
+    bit read_answered;
+    apb_access(1'b0, 12'h018, 32'd0, read_data, read_error, read_answered);
+    if (!read_answered) begin
+      fail("status: no apb_pready within 8 cycles");
+    end else if ($isunknown(read_data) || read_error !== 1'b0) begin
+      fail($sformatf("status: read %h, apb_pslverr %b", read_data, read_error));
+    end else if (read_data[8] !== 1'b1 || (read_data & ~32'h13f) != 0 || (quiet && read_data !== 32'h13f)) begin
+      fail($sformatf("status: read %h %s", read_data, quiet ? "with every port quiet" : "in traffic"));
+    end else begin
+      passes++;
+      $display("PASS status: read %h %s, every bit known", read_data, quiet ? "with every port quiet" : "in traffic");
+    end
+  endtask
+
   // sequence
   initial begin
     repeat (CORE_RESET_CYCLES) @(negedge clk);
@@ -365,7 +383,10 @@ module reset_xcheck_tb;
     @(negedge clk);
     traffic = 1'b1;
     fork
-      apb_exchange();
+      begin
+        status_read(1'b0);
+        apb_exchange();
+      end
     join_none
     for (int port = 0; port < PORTS; port++) begin
       fork
@@ -375,6 +396,7 @@ module reset_xcheck_tb;
     end
     wait fork;
     repeat (20) @(negedge clk);
+    status_read(1'b1);
     report();
   end
 
