@@ -212,6 +212,7 @@ module xbar_bank_unit
 
   xbar_bank_ram u_ram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (ram_enable),
     .write     (ram_write),
     .row       (ram_row),

@@ -144,6 +144,7 @@ module xbar_station
   // reorder RAM, low and high halves of the beat
   xbar_rob_ram u_rob_ram0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (ram_read_enable),
     .read_address (ram_read_address),
     .read_data    (ram_read_data[HALF_BITS-1:0]),
@@ -154,6 +155,7 @@ module xbar_station
 
   xbar_rob_ram u_rob_ram1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (ram_read_enable),
     .read_address (ram_read_address),
     .read_data    (ram_read_data[DATA_BITS-1:HALF_BITS]),

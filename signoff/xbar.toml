@@ -115,3 +115,8 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "apb_presetn"]
 reason = "scan shift: resets are held high by the tester and every chain keeps to one clock (Plan, section Clocks, resets and test)"
+
+# release 1.2's own target, 10% below release 1.1's 368.1 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max = 331

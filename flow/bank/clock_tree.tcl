@@ -18,14 +18,41 @@ foreach inst [$block getInsts] {
   }
 }
 set copies 0
+set macro_gates 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
+  set macro_pin ""
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
       lappend sinks [list $x $y $iterm]
+      if {[[$iterm getInst] isBlock]} {
+        set macro_pin $iterm
+      }
     }
+  }
+
+  # An SRAM's gate drives its clock pin alone, so it sits by the pin, outside the halo.
+  if {$macro_pin ne ""} {
+    if {[llength $sinks] != 1} {
+      error "clock_tree: gate [$gate getName] drives an SRAM and other sinks"
+    }
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    set macro_box [[$macro_pin getInst] getBBox]
+    set pin_box [$macro_pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set clearance [expr {round(([lindex $macro_halo 0] + 1.0) * $dbu)}]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+      set x [expr {[$macro_box xMin] - $clearance - round(1.0 * $dbu)}]
+    } else {
+      set x [expr {[$macro_box xMax] + $clearance}]
+    }
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
+    incr macro_gates
+    continue
   }
 
   # halve the groups across their longer side until each is small and near
@@ -81,7 +108,7 @@ foreach gate $gates {
     set copy ""
   }
 }
-puts "clock_tree: [llength $gates] clock gates, $copies copies added"
+puts "clock_tree: [llength $gates] clock gates, $macro_gates of them at SRAMs, $copies copies added"
 global_connect
 detailed_placement
 

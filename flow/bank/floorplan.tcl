@@ -38,8 +38,8 @@ foreach bterm [$block getBTerms] {
 }
 set cell_area [expr {$cell_area + $ports * double([$buffer getWidth]) * [$buffer getHeight] / $dbu / $dbu}]
 
-# outline: the height holds two macros stacked, the width gives the target utilization
-# once the cells have grown by routing
+# outline: the height holds two macros stacked, and the width is release 1.1's, which gave the
+# target utilization once the cells had grown by routing
 foreach library [$db getLibs] {
   set site [$library findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -48,9 +48,12 @@ foreach library [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-set core_width [expr {($cell_area + $macro_area) * $routed_growth / $target_utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+set needed_width [expr {($cell_area + $macro_area) * $routed_growth / $target_utilization / $core_height}]
+set needed_width [expr {ceil($needed_width / $site_width) * $site_width}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+if {$needed_width > $core_width + 0.001} {
+  error [format "floorplan: the cells need a core %.3f um wide, the outline gives %.3f" $needed_width $core_width]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$die_height - $core_margin}]]
@@ -150,7 +153,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$core_width * $core_height}]
 set report [open $::env(BANK_DIR)/reports/2_floorplan.txt w]
-puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts $report [format "die %.3f x %.2f um, core %.3f x %.2f um, %.3f um wide at the target utilization" \
+  $die_width $die_height $core_width $core_height $needed_width]
 puts $report [format "cells %.1f um2 with scan twins and %d port buffers, macros %.1f um2, taps %.1f um2" \
   $cell_area $ports $macro_area $tap_area]
 puts $report [format "utilization %.1f%% without taps, %.1f%% with them" \

@@ -3,6 +3,8 @@ set target_utilization 0.48
 # routed cell area over the floorplan's estimate: clock gate copies, hold buffers and repair
 # (run bank-04: 53.4% routed on an outline sized for 48%)
 set routed_growth 1.11
+# outline of release 1.1, held so that the abstract stays its own
+set die_width 210.546
 set die_height 176.04
 set core_margin 1.08
 set channel_width 10.8
@@ -30,6 +32,7 @@ set clock_layer M5
 set clock_skew 25
 set clock_slew 45
 set gate_cell ICGx1_ASAP7_75t_R
+set macro_gate_cell ICGx3_ASAP7_75t_R
 set gated_sinks 16
 set gated_span 50
 set setup_margin 10

@@ -9,15 +9,21 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # The tree builder puts macros on a tree of their own, which clocked the
-# reorder macros well before the registers around them. Their clock pins
-# leave the net for the build and are hung on the register tree after it.
+# reorder macros well before the registers around them. Their read clock pins
+# and write clock gates leave the net for the build and are hung on the
+# register tree after it.
 set rob_macros {}
+set rob_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $rob_master} {
-    lappend rob_macros $inst
-    foreach pin {wclk rclk} {
-      [$inst findITerm $pin] disconnect
+    set gate [[[[$inst findITerm wclk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName] has no write clock gate"
     }
+    lappend rob_macros $inst
+    lappend rob_gates $gate
+    [$inst findITerm rclk] disconnect
+    [$gate findITerm CLK] disconnect
   }
 }
 
@@ -69,12 +75,12 @@ if {[llength $leaves] == 0} {
   error "no leaf buffer of $scan_core_clock found"
 }
 
-# Each reorder macro gets a buffer of its own beside its clock pins, fed from
-# the net that feeds the nearest leaf, so that it sits at the leaves' depth.
-# The two pins load 50 fF, as much as a whole cluster of flops.
+# Each reorder macro gets a buffer of its own beside its read clock pin, fed
+# from the net that feeds the nearest leaf, so that it sits at the leaves'
+# depth. Its write clock gate is fed from the same net and placed beside it.
 set db [ord::get_db]
 set index 0
-foreach macro $rob_macros {
+foreach macro $rob_macros gate $rob_gates {
   set pin_box [[$macro findITerm rclk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -102,9 +108,13 @@ foreach macro $rob_macros {
   set net [odb::dbNet_create $block rob_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  foreach pin {wclk rclk} {
-    [$macro findITerm $pin] connect $net
-  }
+  [$macro findITerm rclk] connect $net
+
+  set write_box [[$macro findITerm wclk] getBBox]
+  $gate swapMaster [$db findMaster $rob_gate_cell]
+  $gate setLocation $x [expr {([$write_box yMin] + [$write_box yMax]) / 2}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
   incr index
 }
 global_connect
