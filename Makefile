@@ -205,6 +205,7 @@ include flow/views.mk
 include tests/checks.mk
 include tests/measure.mk
 include tests/throughput.mk
+include tests/power.mk
 include model/model.mk
 
 # continuous integration: the function at both levels, both levels placed and held to the
@@ -236,8 +237,8 @@ ci-early-top: ci-flow
 	  --early $(XBAR_DIR)/7_detail_place.def --out $(CI_DIR)/xbar.early
 
 # every level from a clean checkout to GDS, the whole sign-off of both levels, then the project's
-# own checks on the delivered design; each step runs even when one before it fails, and the target
-# fails if any did
+# own checks and the power table on the delivered design; each step runs even when one before it
+# fails, and the target fails if any did
 .PHONY: signoff
 signoff:
 	status=0; \
@@ -249,6 +250,7 @@ signoff:
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) -k measure XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
 	$(MAKE) status-crossings XBAR_BANK_VIEWS=$(BANK_DIR)/views || status=1; \
+	$(MAKE) power-table || status=1; \
 	exit $$status
 
 # length and slack of each crossing from a port's idle flag to its synchronizer, on the routed top
