@@ -31,6 +31,28 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# wire length and repeater count from a net to a pin through buffers and inverters alone,
+# or an empty list
+proc walk {net sink_pin repeaters} {
+  set length [routed_length $net]
+  if {[lsearch -exact [$net getITerms] $sink_pin] >= 0} {
+    return [list $length $repeaters]
+  }
+  if {$repeaters > 20} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+      set found [walk [[[$iterm getInst] findITerm Y] getNet] $sink_pin [expr {$repeaters + 1}]]
+      if {$found ne ""} {
+        return [list [expr {$length + [lindex $found 0]}] [lindex $found 1]]
+      }
+    }
+  }
+  return ""
+}
+
 # each crossing from the flop on clk to its synchronizer's first stage, through its repeaters
 set crossings {
   host u_host.u_issue.idle$_DFF_P_ {u_apb.u_idle_sync.stage1[0]$_DFF_P_}
@@ -49,28 +71,12 @@ foreach {bit from to} $crossings {
   set sink [find $to]
   set sink_pin [$sink findITerm D]
 
-  # walk the repeaters from the source's output to the first stage
-  set net [[$source findITerm QN] getNet]
-  set length 0.0
-  set repeaters 0
-  while 1 {
-    set length [expr {$length + [routed_length $net]}]
-    if {[lsearch -exact [$net getITerms] $sink_pin] >= 0} {
-      break
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    if {$next eq ""} {
-      error "status crossings: no path of repeaters from $from to $to"
-    }
-    set net $next
-    incr repeaters
+  # walk the repeaters from the source's output to the first stage, every branch
+  set found [walk [[$source findITerm QN] getNet] $sink_pin 0]
+  if {$found eq ""} {
+    error "status crossings: no path of repeaters from $from to $to"
   }
+  lassign $found length repeaters
 
   lassign [centre $source] source_x source_y
   lassign [centre $sink] sink_x sink_y
