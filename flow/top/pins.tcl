@@ -1,51 +1,57 @@
-proc port_names {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
+# Every signal pin stands where release 1.1 put it, so that the abstract stays
+# line for line that of release 1.1. place_pins would move the requester pins
+# along their edges with every new netlist. The table comes from release 1.1's
+# routed top by flow/top/pin_table.py.
+set table [open [expr {[info exists ::env(XBAR_PIN_TABLE)] ? $::env(XBAR_PIN_TABLE) : "flow/top/pins.tsv"}]]
+set placed 0
+foreach line [split [read $table] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
   }
-  return [lsort -dictionary $names]
+  lassign [split $line \t] name layer x1 y1 x2 y2 status
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: the table names $name, which the netlist lacks"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $bpin setPlacementStatus [dict get {placed PLACED fixed FIRM} $status]
+  incr placed
 }
+close $table
 
-# interfaces on the outer edges
-foreach station {host cpu nand0 nand1 ldpc} {
-  lassign [dict get $pin_stretches $station] edge from to
-  set_io_pin_constraint -pin_names [port_names ${station}_*] -region [format "%s:%.3f-%.3f" $edge $from $to]
-}
-lassign [dict get $pin_stretches left] edge from to
-set left_ports [concat [port_names apb_*] [port_names scan_*] [port_names {clk rst_n}]]
-set_io_pin_constraint -pin_names $left_ports -region [format "left:%.3f-%.3f" $from $to]
-
-# The dram pins sit on the notch's top edge, which place_pins takes for an
-# inner edge of the die, so they are put by hand: every second track,
-# alternating between the vertical pin layers.
-lassign [dict get $pin_stretches dram] edge from to
-set slots [dict create]
-foreach layer $pin_layers_vertical {
-  set tracks {}
-  foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX] {
-    set x [expr {$x / double($dbu)}]
-    if {$x > $from + 0.5 && $x < $to} {
-      lappend tracks $x
+set signals 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signals
+    if {[llength [$bterm getBPins]] == 0} {
+      error "pins: [$bterm getName] is not in the table"
     }
   }
-  set every_other {}
-  foreach {x skipped} $tracks {
-    lappend every_other $x
-  }
-  dict set slots $layer $every_other
 }
-set count 0
-foreach name [port_names dram_*] {
-  set layer [lindex $pin_layers_vertical [expr {$count % [llength $pin_layers_vertical]}]]
-  set free [dict get $slots $layer]
-  if {[llength $free] == 0} {
-    error "no room for $name on the notch's top edge"
-  }
-  dict set slots $layer [lrange $free 1 end]
-  set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
-  place_pin -pin_name $name -layer $layer -location [list [lindex $free 0] [expr {$notch_height + 0.1}]] \
-    -pin_size [list $width 0.2]
-  incr count
-}
+puts "pins: $placed of $signals signal pins placed from the table"
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+# each interface within its stretch of the plan
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set stretch left
+  foreach interface {host cpu nand0 nand1 ldpc dram} {
+    if {[string match ${interface}_* $name]} {
+      set stretch $interface
+    }
+  }
+  lassign [dict get $pin_stretches $stretch] edge from to
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {$edge eq "left"} {
+    set along [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  } else {
+    set along [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+  if {$along < $from - 0.001 || $along > $to + 0.001} {
+    error [format "pins: %s at %.3f um lies outside its stretch %.3f to %.3f um" $name $along $from $to]
+  }
+}
