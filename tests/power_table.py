@@ -14,6 +14,8 @@ import sys
 import tomllib
 
 TOLERANCE = 0.001
+# a gated memory clock pin may toggle this much above its enable's duty
+GATE_TOLERANCE = 0.05
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -227,6 +229,37 @@ def read_netlist(folder):
     return path, instances, outputs
 
 
+def read_clock_rate(limits):
+    """Edges a second of a free-running clk in func, from the limits' period."""
+    path = need(limits)
+    try:
+        config = tomllib.load(open(path, "rb"))
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"{path}: cannot read ({error})")
+    for clock in config.get("timing", {}).get("clock", []):
+        if "clk" in clock.get("name", []) and "func" in clock.get("modes", []):
+            return 2 / (float(clock["period_ns"]) * 1e-9)
+    raise Failure(f"{path}: no [[timing.clock]] for clk in func")
+
+
+def gate_of(net, instances, drivers):
+    """The clock gate that drives a net through buffers and inverters, or None."""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        cell, nets = instances[driver]
+        kind = base_cell(cell)
+        if kind.startswith("ICG"):
+            return driver
+        if not re.match(r"(BUF|INV|CKINV|HB)", kind) or not nets.get("A"):
+            return None
+        net = nets["A"][0]
+    return None
+
+
 def read_stated(limits):
     path = need(limits)
     try:
@@ -386,6 +419,7 @@ def level_data(level, folder, limits, levels_done):
     activity = read_activity(folder)
     netlist_path, instances, outputs = read_netlist(folder)
     stated = read_stated(limits)
+    full_rate = read_clock_rate(limits)
     top = report["top"]
 
     for name, cell, *_ in rows:
@@ -512,9 +546,13 @@ def level_data(level, folder, limits, levels_done):
             energy = data["energy_pj"]
             pin_mw = rate / 2 * (energy["rise_power"] + energy["fall_power"]) * 1e-12 * 1e3
             duty = activity[f"{name}.{enable}"][1]
+            gate = gate_of(instances[name][1].get(pin, [None])[0], instances, drivers)
+            if gate is not None and rate > full_rate * duty * (1 + GATE_TOLERANCE):
+                raise Failure(f"{name}.{pin}: gated by {gate}, toggles {rate:.4g} a second, more than its "
+                              f"enable {enable} allows ({full_rate * duty:.4g} at duty {duty:.3f})")
             clock_mw += pin_mw
-            gated_mw += pin_mw * duty
-            pins.append((pin, enable, rate, energy, duty))
+            gated_mw += pin_mw if gate is not None else pin_mw * duty
+            pins.append((pin, enable, rate, energy, duty, gate is not None))
         if cell not in MEMORY_ENABLES:
             raise Failure(f"no enable known for the clock pins of {cell}")
         memory_rows.append({"name": name, "cell": cell, "liberty": power, "clock": clock_mw,
@@ -607,30 +645,34 @@ def write_level(data, out):
     out.append(heading("Memories", "~"))
     rows = []
     for memory in data["memories"]:
-        enables = ", ".join(f"{enable} {duty:.3f}" for pin, enable, rate, energy, duty in memory["pins"])
+        enables = ", ".join(f"{enable} {duty:.3f}" for pin, enable, rate, energy, duty, gated in memory["pins"])
         rows.append([memory["name"], memory["cell"], mw(memory["liberty"]), mw(memory["clock"]), mw(memory["rest"]),
                      enables, mw(memory["gated"]), mw(memory["stated"])])
     totals = [sum(memory[key] for memory in data["memories"]) for key in ("liberty", "clock", "rest", "gated",
                                                                           "stated")]
     rows.append(["total", "", mw(totals[0]), mw(totals[1]), mw(totals[2]), "", mw(totals[3]), mw(totals[4])])
     out.append(simple_table(["instance", "cell", "Liberty (mW)", "clock pins (mW)", "rest (mW)", "enable duty",
-                             "clock pins if gated, estimate (mW)", "stated (mW)"], rows))
+                             "clock pins gated, estimate (mW)", "stated (mW)"], rows))
     out.append("")
     seen = set()
     for memory in data["memories"]:
-        for pin, enable, rate, energy, duty in memory["pins"]:
+        for pin, enable, rate, energy, duty, gated in memory["pins"]:
             if (memory["cell"], pin) in seen:
                 continue
             seen.add((memory["cell"], pin))
+            state = "behind a clock gate" if gated else "free-running"
             out.append(f"* {memory['cell']} pin {pin}: {energy['rise_power']:g} pJ a rising and "
                        f"{energy['fall_power']:g} pJ a falling edge in Liberty, toggled at {rate:.4g} per second "
-                       f"in the workload, enabled by {enable}.")
+                       f"in the workload ({state}, the first instance), enabled by {enable}.")
     out.append("")
     out.append("The clock-pin power is the Liberty energy of each edge times the edges a second of the clock pin "
                "in the activity, and the rest of the Liberty power is the data pins' energy, switching and "
-               "leakage. The memories are charged the clock energy on every cycle, enabled or not. The gated "
-               "column is an estimate of what a clock gate driven by the pin's enable would leave: the same "
-               "energy on the enabled cycles only, taken as the enable's duty. It is not a sign-off figure.\n")
+               "leakage. Liberty charges the clock energy on every edge, enabled or not. For a free-running pin "
+               "the gated column is an estimate of what a clock gate driven by the pin's enable would leave: the "
+               "same energy on the enabled cycles only, taken as the enable's duty. It is not a sign-off figure. "
+               "A pin behind a clock gate is already gated, so that column repeats its clock-pin power, and its "
+               f"edges a second must not exceed the free-running rate times its enable's duty by more than "
+               f"{GATE_TOLERANCE * 100:g}%.\n")
 
     out.append(heading("Notes", "~"))
     outside = data["classes"]["clock"][0] - data["network"]
@@ -719,8 +761,8 @@ def main():
         clock = [sum(memory[key] for memory in data["memories"]) + sum(
             count * sum(memory[key] for memory in other["memories"]) for other in results
             for count in [data["partition_counts"].get(other["top"], 0)] if count) for key in ("clock", "gated")]
-        out.append(f"Over the subsystem the memories' clock pins draw {mw(clock[0])} mW, charged on every cycle. "
-                   f"Gated by their enables they would draw about {mw(clock[1])} mW (estimate).\n")
+        out.append(f"Over the subsystem the memories' clock pins draw {mw(clock[0])} mW. With every pin gated "
+                   f"by its enable they would draw about {mw(clock[1])} mW (estimate).\n")
 
     failed = []
     for data in results:

@@ -74,5 +74,14 @@ report["figures"] = {key: value for key, value in report["figures"].items() if "
 json.dump(report, open(sys.argv[2], "w"))' "$signoff/report.json" "$out/no_figures/report.json"
 expect no_figures "no power figures"
 
+# a bank macro's gated clock pin toggled in every cycle, as with no gate
+folder ungated_edges
+ln -s "$(cd "$signoff/power" && pwd)/instances.tsv" "$out/ungated_edges/power/"
+rm "$out/ungated_edges/activity"
+mkdir "$out/ungated_edges/activity"
+sed 's|^set "::so::activity(u_unit0.u_ram.u_macro.clk)" {.*}$|set "::so::activity(u_unit0.u_ram.u_macro.clk)" {2.1322e+09 0.5}|' \
+  "$signoff/activity/activity.tcl" > "$out/ungated_edges/activity/activity.tcl"
+expect ungated_edges "u_unit0.u_ram.u_macro.clk: gated by .* more than its enable"
+
 echo "power_bad_table: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
