@@ -206,19 +206,24 @@ include tests/checks.mk
 include tests/measure.mk
 include tests/throughput.mk
 include tests/power.mk
+include tests/gates.mk
 include model/model.mk
 
 # continuous integration: the function at both levels, both levels placed and held to the
-# floorplan, the placed partition proved equal to its RTL, and early sign-off of each placed level; independent targets, so make -j runs them side by side
+# floorplan, the placed partition proved equal to its RTL, early sign-off of each placed level and the
+# clock edges at the gated memory pins; independent targets, so make -j runs them side by side
 CI_DIR = $(BUILD)/ci
-.PHONY: ci ci-function-top ci-function-bank ci-flow ci-early-bank ci-early-top
-ci: ci-function-top ci-function-bank ci-early-bank ci-early-top
+.PHONY: ci ci-function-top ci-function-bank ci-gate-edges ci-flow ci-early-bank ci-early-top
+ci: ci-function-top ci-function-bank ci-gate-edges ci-early-bank ci-early-top
 
 ci-function-top:
 	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/xbar
 
 ci-function-bank:
 	signoff run signoff/xbar_bank.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/xbar_bank
+
+ci-gate-edges:
+	$(MAKE) check-gate-edges
 
 # the top is placed on views of the placed partition, so CI need not route it
 CI_BANK_VIEWS = XBAR_BANK_VIEWS=$(XBAR_BANK_PLACED_VIEWS)

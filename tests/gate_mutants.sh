@@ -1,12 +1,15 @@
 #!/bin/bash
-# Runs the bench on hand-made mutants of the memory clock gates, each in its own copy of HEAD.
-# usage: tests/gate_mutants.sh  (GATE_MUTANTS_DIR moves the scratch folder from build/gate-mutants)
+# Runs the bench and the gate edge check on hand-made mutants of the memory clock gates,
+# each in its own copy of HEAD.
+# usage: tests/gate_mutants.sh  (GATE_MUTANTS_DIR moves the scratch folder from build/gate-mutants,
+# GATE_MUTANTS_THREADS sets each run's threads, 4 by default)
 set -u
 
 cd "$(git rev-parse --show-toplevel)" || exit 2
 commit=$(git rev-parse --short HEAD)
 scratch=${GATE_MUTANTS_DIR:-build/gate-mutants}
 parallel=3
+threads=${GATE_MUTANTS_THREADS:-4}
 
 # mutant list: name, file, lines to replace, replacement
 names=() files=() olds=() news=()
@@ -58,6 +61,9 @@ echo "commit $commit, scratch $scratch, started $(date -u)"
 if ! git diff --quiet HEAD -- rtl tb models designs signoff constraints; then
   echo "note: the working tree's sources differ from HEAD; the copies are of HEAD"
 fi
+if [ -n "$(git status --porcelain -- tests/gate_edges.sv tests/gates.mk Makefile)" ]; then
+  echo "note: the edge check is the working tree's, which differs from HEAD's"
+fi
 
 # copies: 0 is the unedited baseline
 rm -rf "$scratch"
@@ -96,10 +102,14 @@ EOF
 done
 rm "$scratch/head.tar"
 
-run_bench() {
-  (cd "$1" && signoff run signoff/xbar.toml -j 4 --only bench --out "$1/out") > "$1/signoff.log" 2>&1
+# the edge check runs from this tree on the copy's design and testbench
+run_checks() {
+  (cd "$1" && signoff run signoff/xbar.toml -j $threads --only bench --out "$1/out") > "$1/signoff.log" 2>&1
   echo $? > "$1/signoff.rc"
   rm -rf "$1/out/bench/obj" "$1/out/design/obj"
+  make -s --no-print-directory check-gate-edges GATE_EDGES_SOURCE="$1" GATE_EDGES_DIR="$1/edges" THREADS=$threads \
+    > "$1/edges.log" 2>&1
+  echo $? > "$1/edges.rc"
 }
 
 # prints pass, caught RUNS, or error REASON
@@ -128,33 +138,77 @@ print("caught " + " ".join(failed) if failed else "pass")
 EOF
 }
 
+# the same for the edge check: caught names each failed run with its faults
+judge_edges() {
+  python3 - "$1" <<'EOF'
+import re, sys
+from pathlib import Path
+root = Path(sys.argv[1])
+rc = (root / "edges.rc").read_text().strip()
+try:
+    runs = (root / "edges/runs.txt").read_text().split()
+    results = {run: ((root / f"edges/{run}.rc").read_text().strip(), (root / f"edges/{run}.log").read_text())
+               for run in runs}
+except OSError as error:
+    print(f"error no edge result ({error}), make exit {rc}")
+    sys.exit()
+failed = []
+for run, (code, log) in results.items():
+    verdicts = re.findall(r"^gate edges (PASS|FAIL)$", log, re.M)
+    faults = re.findall(r"^gate edges fault: (.*)$", log, re.M)
+    if (code, verdicts, bool(faults)) == ("0", ["PASS"], False):
+        continue
+    if (code, verdicts, bool(faults)) != ("1", ["FAIL"], True):
+        print(f"error edge run {run}: simulation exit {code}, verdict {' '.join(verdicts) or 'none'}, {len(faults)} faults")
+        sys.exit()
+    failed.append(f"{run} ({'; '.join(faults)})")
+# make exits with 2 when the recipe fails
+if not runs or rc != ("2" if failed else "0"):
+    print(f"error make exit {rc}, {len(failed)} of {len(runs)} edge runs failed")
+    sys.exit()
+print("caught " + " ".join(failed) if failed else "pass")
+EOF
+}
+
 # baseline alone first
-run_bench "$scratch/00"
-verdict=$(judge "$scratch/00")
-if [ "$verdict" != pass ]; then
-  echo "baseline: $verdict"
-  echo "see $scratch/00/signoff.log; no mutant was run"
+run_checks "$scratch/00"
+bench=$(judge "$scratch/00")
+edges=$(judge_edges "$scratch/00")
+if [ "$bench" != pass ] || [ "$edges" != pass ]; then
+  echo "baseline: bench $bench, edges $edges"
+  echo "see $scratch/00/signoff.log and $scratch/00/edges.log; no mutant was run"
   exit 1
 fi
-echo "baseline: every run passes"
+echo "baseline: every bench run and every edge run passes"
 
 for number in $(seq 1 ${#names[@]}); do
   while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
     wait -n
   done
-  run_bench "$scratch/$(printf %02d "$number")" &
+  run_checks "$scratch/$(printf %02d "$number")" &
 done
 wait
 
 caught=0
 errors=0
 for number in $(seq 1 ${#names[@]}); do
-  verdict=$(judge "$scratch/$(printf %02d "$number")")
-  case $verdict in
-    caught*) result="caught by ${verdict#caught }"; caught=$((caught + 1)) ;;
-    pass) result=SURVIVED ;;
-    *) result="NOT JUDGED: ${verdict#error }"; errors=$((errors + 1)) ;;
-  esac
+  dir=$scratch/$(printf %02d "$number")
+  bench=$(judge "$dir")
+  edges=$(judge_edges "$dir")
+  if [[ $bench == error* || $edges == error* ]]; then
+    result="NOT JUDGED:"
+    [[ $bench == error* ]] && result+=" bench ${bench#error }"
+    [[ $edges == error* ]] && result+=" edges ${edges#error }"
+    errors=$((errors + 1))
+  elif [[ $bench == caught* || $edges == caught* ]]; then
+    result="caught by"
+    [[ $bench == caught* ]] && result+=" bench: ${bench#caught }"
+    [[ $bench == caught* && $edges == caught* ]] && result+=" and"
+    [[ $edges == caught* ]] && result+=" edges: ${edges#caught }"
+    caught=$((caught + 1))
+  else
+    result=SURVIVED
+  fi
   printf '%2d %-34s %s\n' "$number" "${names[$((number - 1))]}" "$result"
 done
 
