@@ -161,6 +161,11 @@ measure-cases: measure-inputs $(MEASURE_CELLS)
 	  python3 tests/measure_report.py targets $(MEASURE_CASES_DIR)/targets/clock --clocks $(MEASURE_CASES_DIR)/targets/clock/slow; } \
 	  > $(MEASURE_CASES_DIR)/clock.log 2>&1; status=$$?; \
 	$(call expect_failure,clock,^slow +u_bank0 +clk .*u_return.ret_valid.3.* FAIL$$,$(MEASURE_CASES_DIR)); \
+	{ $(call measure_clocks,slow,$(MEASURE_CASES_DIR)/targets/rob_clock,$(MEASURE_CASES_DIR)/targets/rob_clock/slow); \
+	  python3 tests/measure_report.py targets $(MEASURE_CASES_DIR)/targets/rob_clock --clocks $(MEASURE_CASES_DIR)/targets/rob_clock/slow; } \
+	  > $(MEASURE_CASES_DIR)/rob_clock.log 2>&1; status=$$?; \
+	$(call expect_failure,rob_clock,^slow +top +u_cpu.u_rob_ram0.u_macro/wclk( +[-0-9.]+){3} +[1-9][0-9]{2}\.[0-9] +FAIL$$,$(MEASURE_CASES_DIR)); \
+	$(call expect_failure,rob_clock,^slow +top +u_host.u_rob_ram1.u_macro/rclk +- +- +no arrival +- +FAIL$$,$(MEASURE_CASES_DIR)); \
 	mkdir -p $(MEASURE_CASES_DIR)/latency; \
 	python3 tests/cases/latency_extra_stages.py $(MEASURE_IN)/xbar.v $(MEASURE_CASES_DIR)/latency/xbar.v || exit 1; \
 	printf 'case\tlatency\txbar.v spoilt by tests/cases/latency_extra_stages.py\t0\n' > $(MEASURE_CASES_DIR)/latency/case.sources; \

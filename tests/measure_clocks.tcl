@@ -1,7 +1,7 @@
 # usage: FLAT_MODE=func FLAT_CORNER=slow|fast FLAT_INPUTS=DIR FLAT_SDC=xbar.sdc FLAT_OUT=DIR
 #        <timer> tests/measure_clocks.tcl
-# Clock arrival at the port registers of each level in the flat design, written
-# to FLAT_OUT/clocks.tsv for tests/measure_report.py.
+# Clock arrival at the port registers and the memory clock pins of each level in
+# the flat design, written to FLAT_OUT/clocks.tsv for tests/measure_report.py.
 
 source [file join [file dirname [info script]] flat_timing_load.tcl]
 
@@ -18,11 +18,13 @@ proc level_of {name} {
   return top
 }
 
-# midway between early and late, as the constraints' helper counts it
+# Midway between early and late, as the constraints' helper counts it. A pin that no clock
+# reaches reports INF, which Tcl takes for a number, so it is refused by name.
 proc arrival {pin} {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  if {![string is double -strict $late] || ![string is double -strict $early]} {
+  if {![string is double -strict $late] || ![string is double -strict $early]
+      || [string match -nocase *inf* "$late $early"]} {
     return ""
   }
   return [expr {($early + $late) / 2.0}]
@@ -95,6 +97,9 @@ dict for {register value} $members {
   lassign $value clock time
   dict lappend all [list [level_of $register] $clock] $time
 }
+dict for {key times} $all {
+  dict set means $key [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
 foreach level [concat top $partitions] {
   if {![dict exists $port_registers $level]} {
     stop "no port register found in $level"
@@ -107,7 +112,7 @@ foreach level [concat top $partitions] {
   dict for {clock entries} $by_clock {
     set times [lmap entry $entries {lindex $entry 0}]
     set level_times [dict get $all [list $level $clock]]
-    set mean [expr {[tcl::mathop::+ {*}$level_times] / [llength $level_times]}]
+    set mean [dict get $means [list $level $clock]]
     set worst_offset -1
     foreach entry $entries {
       lassign $entry time register
@@ -120,6 +125,34 @@ foreach level [concat top $partitions] {
       [format %.1f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] [format %.1f [tcl::mathfunc::max {*}$times]] \
       [format %.1f $mean] [llength $level_times] [format %.1f $worst_offset] $worst_register
   }
+}
+
+# memory clock pins, each against its own level's mean
+set macro_pins {}
+foreach {master names} {fakeram_256x128 clk fakeregfile_128x64 {rclk wclk}} {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master" *] {
+    foreach name $names {
+      lappend macro_pins [get_full_name $cell]/$name
+    }
+  }
+}
+foreach name [lsort $macro_pins] {
+  set level [level_of $name]
+  set pin [get_pins -quiet $name]
+  set clock -
+  set time ""
+  if {[llength $pin] == 1} {
+    set found [get_property $pin clocks]
+    if {[llength $found] == 1} {
+      set clock [get_name [lindex $found 0]]
+    }
+    set time [arrival $pin]
+  }
+  set mean -
+  if {[dict exists $means [list $level $clock]]} {
+    set mean [format %.1f [dict get $means [list $level $clock]]]
+  }
+  row macro $level $name $clock [expr {$time eq "" ? "-" : [format %.1f $time]}] $mean
 }
 
 row complete

@@ -23,6 +23,11 @@ LATENCY_MAX = 11
 # level's mean arrival, the rule for ASAP7 read as the looser of the two
 PORT_CLOCK_SHARE = 0.05
 PORT_CLOCK_FLOOR_PS = 30.0
+# memory clock pins within the partition flow's bound of their level's mean register arrival
+MACRO_CLOCK_OFFSET_PS = 25.0
+# memories of the flat design
+BANK_SRAM_PINS = 16
+REORDER_MACROS = 12
 
 SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
 
@@ -216,6 +221,36 @@ def cell_counts(path):
     return flavours
 
 
+def macro_clocks(records, corner, folder, verdicts):
+    pins = [row for row in records if row[0] == "macro"]
+    found = {"clk": 0, "rclk": 0, "wclk": 0}
+    arrivals = {}
+    rows = []
+    for _, level, pin, clock, arrival, mean in pins:
+        name = pin.rsplit("/", 1)[1]
+        if name not in found or (level == "top") == (name == "clk"):
+            sys.exit(f"FAIL clocks: {folder} measures an unexpected macro pin {pin} in {level}")
+        found[name] += 1
+        if "-" in (clock, arrival, mean):
+            missing = "no arrival" if arrival == "-" else "no level mean"
+            rows.append([corner, level, pin, arrival, mean, missing, "-", verdicts.judge(False)])
+            continue
+        arrivals[pin] = number(arrival, folder)
+        offset = arrivals[pin] - number(mean, folder)
+        rows.append([corner, level, pin, arrival, mean, f"{offset:.1f}", "-",
+                     verdicts.judge(abs(offset) <= MACRO_CLOCK_OFFSET_PS)])
+    for row in rows:
+        macro, name = row[2].rsplit("/", 1)
+        if name == "wclk" and row[2] in arrivals and f"{macro}/rclk" in arrivals:
+            row[6] = f"{arrivals[row[2]] - arrivals[macro + '/rclk']:.1f}"
+    for name, kind, due in (("clk", "bank SRAM", BANK_SRAM_PINS), ("rclk", "reorder macro", REORDER_MACROS),
+                            ("wclk", "reorder macro", REORDER_MACROS)):
+        if found[name] != due:
+            print(f"FAIL clocks {corner}: {found[name]} {kind} {name} pins measured, {due} due")
+            verdicts.judge(False)
+    return rows
+
+
 def targets(inputs, arguments):
     parts = {"--bank": [], "--top": [], "--cells": [], "--clocks": []}
     current = None
@@ -283,6 +318,7 @@ def targets(inputs, arguments):
         table(["target", "level", "measured", "limit", "verdict"], rows)
 
     clock_rows = []
+    macro_rows = []
     for folder in clock_folders:
         records = read_rows(os.path.join(folder, "clocks.tsv"), verdicts, f"clocks {folder}")
         if records is None:
@@ -297,11 +333,15 @@ def targets(inputs, arguments):
             spread = number(high, folder) - number(low, folder)
             clock_rows.append([corner, level, clock, count, f"{low} to {high}", f"{spread:.1f}", level_mean,
                                offset, register, f"{window:.1f}", verdicts.judge(number(offset, folder) <= window)])
+        macro_rows += macro_clocks(records, corner, folder, verdicts)
     if clock_folders:
         print("port registers: insertion delay, skew, and the farthest from the level's mean arrival, in ps (func)")
         table(["corner", "level", "clock", "registers", "insertion", "skew", "level mean", "farthest", "farthest register",
                "window", "verdict"],
               clock_rows)
+        print(f"memory clock pins against the mean arrival of their level's registers, in ps (func), "
+              f"at most {MACRO_CLOCK_OFFSET_PS:.0f} ps off")
+        table(["corner", "level", "clock pin", "arrival", "level mean", "offset", "wclk - rclk", "verdict"], macro_rows)
     verdicts.finish("targets")
 
 

@@ -7,6 +7,8 @@ judges, each the measured inputs with one file spoilt:
   channel      the top's layout with u_bank2 7 um lower, so the left column gap is about 13 um
   slvt         the partition's netlist with two cells in five swapped to SLVT
   clock        the partition's netlist with eight buffers ahead of the clock of ret_valid[3]'s register
+  rob_clock    the top's netlist with eight buffers ahead of u_cpu.u_rob_ram0's write clock and
+               u_host.u_rob_ram1's read clock left open
 """
 
 import os
@@ -85,14 +87,40 @@ def clock_delay(inputs, out):
         sys.exit(f"targets_cases: {len(found)} registers of ret_valid[3] found in the partition's netlist")
     source = found[0][1]
     text = register.sub(lambda match: f"{match.group(1)}case_clock_8{match.group(3)}", text)
+    with open(out, "w") as handle:
+        handle.write(buffer_chain(text, source))
+
+
+# eight buffers from SOURCE to case_clock_8, added at the end of the first module
+def buffer_chain(text, source):
     chain = "".join(f" wire case_clock_{index};\n" for index in range(1, 9))
     previous = source
     for index in range(1, 9):
         chain += f" BUFx2_ASAP7_75t_R case_clock_buffer_{index} (.A({previous}),\n    .Y(case_clock_{index}));\n"
         previous = f"case_clock_{index}"
     end = text.index("\nendmodule")
+    return text[:end] + "\n" + chain + text[end + 1:]
+
+
+def reorder_pin(text, macro, pin):
+    start = text.find(f" fakeregfile_128x64 \\{macro}.u_macro ")
+    match = None
+    if start >= 0:
+        match = re.compile(rf"\.{pin}\(([^)]*)\)").search(text, start, text.find(";", start))
+    if not match:
+        sys.exit(f"targets_cases: no {pin} of {macro} found in the top's netlist")
+    return match
+
+
+def rob_clocks(inputs, out):
+    text = read(os.path.join(inputs, "xbar.v"))
+    write = reorder_pin(text, "u_cpu.u_rob_ram0", "wclk")
+    source = write.group(1)
+    text = text[:write.start(1)] + "case_clock_8" + text[write.end(1):]
+    read_clock = reorder_pin(text, "u_host.u_rob_ram1", "rclk")
+    text = text[:read_clock.start(1)] + text[read_clock.end(1):]
     with open(out, "w") as handle:
-        handle.write(text[:end] + "\n" + chain + text[end + 1:])
+        handle.write(buffer_chain(text, source))
 
 
 def main():
@@ -103,6 +131,7 @@ def main():
     lower_bank(inputs, case_folder(inputs, cases, "channel", "xbar.def"))
     slvt_swap(inputs, case_folder(inputs, cases, "slvt", "xbar_bank.v"))
     clock_delay(inputs, case_folder(inputs, cases, "clock", "xbar_bank.v"))
+    rob_clocks(inputs, case_folder(inputs, cases, "rob_clock", "xbar.v"))
 
 
 if __name__ == "__main__":
