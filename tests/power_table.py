@@ -113,8 +113,11 @@ def read_instances(folder):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 raise Failure(f"{path} line {number}: cannot parse {line.strip()!r}")
-            if not all(math.isfinite(value) and value >= 0 for value in values):
-                raise Failure(f"{path} line {number}: power not a finite positive number")
+            # Liberty's internal power tables may hold negative energies, so only switching
+            # and leakage power must not be negative
+            if not all(math.isfinite(value) for value in values) or min(values[1], values[2]) < 0:
+                raise Failure(f"{path} line {number}: power not a finite number, or a negative switching or "
+                              f"leakage power")
             if abs(sum(values[:3]) - values[3]) > 1e-12 + 1e-6 * values[3]:
                 raise Failure(f"{path} line {number}: total_w is not the sum of its parts")
             rows.append((fields[0], fields[1], *values))
