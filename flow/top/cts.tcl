@@ -117,6 +117,37 @@ foreach macro $rob_macros gate $rob_gates {
   [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
   incr index
 }
+# The lower partitions stand nearest the clock pin, and the tree clocked them
+# about 27 ps before the top's registers at the slow corner, which took that
+# much from their return lanes' hold budget. A buffer just outside each one's
+# clock pin brings them level with the top.
+foreach name $delayed_partitions {
+  set partition [$block findInst $name]
+  set pin [$partition findITerm clk]
+  set pin_box [$pin getBBox]
+  set partition_box [$partition getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set clearance [expr {round(2.0 * $dbu)}]
+  if {$x - [$partition_box xMin] < $clearance} {
+    set x [expr {[$partition_box xMin] - $clearance}]
+  } elseif {[$partition_box xMax] - $x < $clearance} {
+    set x [expr {[$partition_box xMax] + $clearance}]
+  } elseif {$y - [$partition_box yMin] < $clearance} {
+    set y [expr {[$partition_box yMin] - $clearance}]
+  } else {
+    set y [expr {[$partition_box yMax] + $clearance}]
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $partition_delay_buffer] ${name}_clock_delay]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  $pin disconnect
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+}
 global_connect
 detailed_placement -max_displacement $detail_max_displacement
 

@@ -47,6 +47,8 @@ set clock_wire_layer M5
 set clock_max_skew 25
 set rob_clock_buffer BUFx6f_ASAP7_75t_R
 set rob_gate_cell ICGx3_ASAP7_75t_R
+set delayed_partitions {u_bank2 u_bank3}
+set partition_delay_buffer BUFx2_ASAP7_75t_R
 
 # timing repair, in ps
 set setup_margin 10
