@@ -232,13 +232,17 @@ def read_netlist(folder):
     return path, instances, outputs
 
 
-def read_clock_rate(limits):
-    """Edges a second of a free-running clk in func, from the limits' period."""
+def read_limits(limits):
     path = need(limits)
     try:
-        config = tomllib.load(open(path, "rb"))
+        return path, tomllib.load(open(path, "rb"))
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise Failure(f"{path}: cannot read ({error})")
+
+
+def read_clock_rate(limits):
+    """Edges a second of a free-running clk in func, from the limits' period."""
+    path, config = read_limits(limits)
     for clock in config.get("timing", {}).get("clock", []):
         if "clk" in clock.get("name", []) and "func" in clock.get("modes", []):
             return 2 / (float(clock["period_ns"]) * 1e-9)
@@ -264,11 +268,7 @@ def gate_of(net, instances, drivers):
 
 
 def read_stated(limits):
-    path = need(limits)
-    try:
-        config = tomllib.load(open(path, "rb"))
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        raise Failure(f"{path}: cannot read ({error})")
+    path, config = read_limits(limits)
     stated = config.get("power", {}).get("macro_mw")
     if not isinstance(stated, dict):
         raise Failure(f"{path}: no [power.macro_mw] table")
