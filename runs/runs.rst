@@ -456,3 +456,59 @@ The records made before release 1.0 name commits ``a6a9892``, ``fe49853``, ``1f7
      - as routed
      - as routed
      - as routed
+   * - power table on release 1.1's whole sign-off of both levels (power-01)
+     - power table
+     - as signed off
+     - as signed off
+     - as signed off
+     - as routed
+     - as routed
+     - 368.1 mW subsystem
+   * - release 1.2: make signoff from a clean checkout of e457095, partition (power-02, runs/bank-signoff-8.txt)
+     - SIGNOFF PASS
+     - +7.5
+     - 0
+     - +9.8
+     - as routed
+     - passed in 80 of 396 windows
+     - 11,750 um2 of cells, 48.3%; 49.4 mW
+   * - release 1.2: the top in the same make signoff (power-02, runs/xbar-signoff-1.txt)
+     - SIGNOFF PASS
+     - +15.6
+     - 0
+     - +9.7
+     - as routed
+     - passed in 500 of 2,500 windows
+     - 8,686 um2 of cells in a core of 138,155 um2; 320.6 mW subsystem
+   * - flat timing in the same make signoff (runs/measure-8.txt)
+     - flat timing, one partition pin group over budget
+     - +15.3
+     - 0
+     - +9.7
+     - as routed
+     - as routed
+     - as routed
+   * - top of power-02 routed again from its placement with each reorder write gate fed one stage further up (scratch, not kept)
+     - final, flow's extraction
+     - +19.8
+     - 0
+     - +9.7
+     - not recorded
+     - not run
+     - wclk up to 35.1 ps early at the slow corner
+   * - top of power-02 built again from its placement with commit 12d14e8's buffer ahead of the clock pins of u_bank2 and u_bank3 (scratch)
+     - flat timing on the flow's extraction
+     - met
+     - 0
+     - met
+     - not recorded
+     - not run
+     - 48 of 48 partition pin groups within budget; lower partitions clocked 9 to 11 ps after the top's registers at the slow corner; worst input hold budget 8.4 ps (rst_n of u_bank3)
+   * - release 1.2: make signoff from a clean checkout of 12d14e8 (power-03)
+     - cut off when the machine stopped, during the top's DRC; the partition's run passed (runs/bank-signoff-9.txt)
+     - +7.5
+     - 0
+     - +9.8
+     - as routed
+     - partition: 80 of 396 windows
+     - no record of the top kept

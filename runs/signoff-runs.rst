@@ -140,3 +140,17 @@ Release 1.1
    SIGNOFF PASS xbar_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 An earlier whole run of the ECO on the first version of its stage failed only its testbench runs, which checked a window that the RTL does not meet, and ``levels``, for want of a partition run in that tree (runs/eco-01.rst). The runs of release 1.1 were made with ``--record`` and not as release runs.
+
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_JOBS=8`` on a clean checkout of ``e457095`` rebuilt both levels from the merged RTL with the memory clock gates and ran the whole sign-off of the partition and of the top (``signoff/xbar.toml``, with the release's goal of at most 331 mW) with ``--record``, one after the other, from 06:01:57 to 08:13 UTC on 2026-12-23 (run power-02, runs/power-02.rst, runs/bank-signoff-8.txt, runs/xbar-signoff-1.txt):
+
+::
+
+   SIGNOFF PASS xbar_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  power        4 of 4 items passed, 3682 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS xbar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's run took 33 minutes and the top's 88, a CI run of the next commits beside it for 14 of them. Setup was +7.5 ps and hold +9.8 ps in the partition, +15.6 ps and +9.7 ps at the top. The subsystem's power was 320.551 mW against release 1.1's 368.133 mW. The mutants caught 29 of 30 and 20 of 20 in the partition and 28 of 30 and 19 of 20 at the top, the same survivors as in release 1.1. Both runs' figures replace the rows of ``xbar_bank`` and ``xbar`` in runs/signoff.csv, and the rows of ``xbar_eco`` stay those of release 1.1 (run eco-02). These were ``--record`` runs, not release runs.
