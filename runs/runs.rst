@@ -512,3 +512,27 @@ The records made before release 1.0 name commits ``a6a9892``, ``fe49853``, ``1f7
      - as routed
      - partition: 80 of 396 windows
      - no record of the top kept
+   * - release 1.2: make signoff from a clean checkout of 38a2633, partition (power-04, runs/bank-signoff-10.txt)
+     - SIGNOFF PASS
+     - +7.5
+     - 0
+     - +9.8
+     - as routed
+     - passed in 80 of 396 windows
+     - same build as power-02; 49.4 mW
+   * - release 1.2: the top in the same make signoff (power-04, runs/xbar-signoff-2.txt)
+     - SIGNOFF PASS
+     - +15.2
+     - 0
+     - +10.1
+     - as routed
+     - passed in 500 of 2,500 windows
+     - 8,612 um2 of cells in a core of 138,155 um2; 320.4 mW subsystem
+   * - flat timing and targets in the same make signoff (runs/measure-9.txt)
+     - flat timing met, every partition pin within budget; 16 memory clock pin rows over 25 ps
+     - +13.9
+     - 0
+     - +9.8
+     - as routed
+     - as routed
+     - as routed

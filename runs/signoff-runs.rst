@@ -154,3 +154,13 @@ Release 1.2
    SIGNOFF PASS xbar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The partition's run took 33 minutes and the top's 88, a CI run of the next commits beside it for 14 of them. Setup was +7.5 ps and hold +9.8 ps in the partition, +15.6 ps and +9.7 ps at the top. The subsystem's power was 320.551 mW against release 1.1's 368.133 mW. The mutants caught 29 of 30 and 20 of 20 in the partition and 28 of 30 and 19 of 20 at the top, the same survivors as in release 1.1. Both runs' figures replace the rows of ``xbar_bank`` and ``xbar`` in runs/signoff.csv, and the rows of ``xbar_eco`` stay those of release 1.1 (run eco-02). These were ``--record`` runs, not release runs.
+
+``make signoff SIGNOFF_JOBS=8`` on a clean checkout of ``38a2633``, whose build inputs equal those of ``12d14e8`` (the buffer ahead of the lower partitions' clock pins), rebuilt both levels and ran both whole sign-offs with ``--record`` from 11:47 to 16:34 UTC on 2026-12-23 (run power-04, runs/power-04.rst, runs/bank-signoff-10.txt, runs/xbar-signoff-2.txt). Run power-03, the same build from ``12d14e8``, had been cut off during the top's DRC when its machine stopped:
+
+::
+
+   SIGNOFF PASS xbar_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS xbar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition is the build of power-02 again, with the same figures. The top's setup was +15.2 ps and hold +10.1 ps, and the subsystem's power 320.361 mW. Both runs took longer than power-02's (68 and 198 minutes), because a CI run, early copies of the project's checks and ``make views`` ran beside them. The figures of both runs replace the rows of ``xbar_bank`` and ``xbar`` in runs/signoff.csv. These were ``--record`` runs, not release runs.

@@ -18,19 +18,19 @@ xbar,bench_return_age_max,13
 xbar,bench_return_take_beats_min,1
 xbar,bench_weight_grant_error_max,0
 xbar,bench_weight_share_error_max,0
-xbar,cell_area_um2,8686.4
+xbar,cell_area_um2,8612.29
 xbar,core_area_um2,138155
 xbar,die_area_um2,243974
 xbar,excepted_endpoints,144
 xbar,exceptions,9
-xbar,hold_slack_ns,0.009706
+xbar,hold_slack_ns,0.010073
 xbar,max_delays_ns,0.938
 xbar,period_ns,0.938
-xbar,power_mw,320.551
-xbar,setup_slack_ns,0.015612
+xbar,power_mw,320.361
+xbar,setup_slack_ns,0.015152
 xbar,synth_cells,40047
 xbar,timed_endpoints,51132
-xbar,wire_length_um,1.21175e+06
+xbar,wire_length_um,1.2127e+06
 xbar_bank,bench_backpressure_others_gbps_min,17.04
 xbar_bank,bench_bank_slots_beats_max,0.75
 xbar_bank,bench_bank_slots_beats_min,0.75
