@@ -130,3 +130,78 @@ Release 1.1 adds the read-only ``STATUS`` register at 0x018 (Interface, section 
      - moderate
      - Every instance of the start database is locked first. Design and hold repair run on the new nets alone, and detailed placement moves only new cells.
      - ``frozen`` check of the ECO's sign-off with its goals (no cell moved), the electrical and slack checks, and the scan shift simulation through the changed chains, all passed in run eco-02 with 348 cells added, 41 removed and none moved (runs/eco-02.rst, runs/checks-9.txt)
+
+Release 1.2
+-----------
+
+Release 1.2 gates each bank SRAM's clock with ``ce_in`` and each reorder macro's write clock with ``wen_in`` (Plan, section Power), and builds both levels whole from the merged RTL of release 1.1. The gates and their placement were committed before the plan of the change was checked. The check was made against the requirements, the plan and the change itself while the release build ran, so its findings are covered by that build's runs and by the checks added after it. One standalone simulation compared both new wrappers with release 1.1's for 200,000 cycles of random enables, rows and data, with unknown enables at the start and windows with ``scan_en`` high, once with the project's gate model and once with the kit's cell, and saw no difference in read data. The following showed no fault: the enables' arrival (each is a register or one gate from one, and the gate's latch gives it the whole low phase), reads and the read data held between accesses, same-address reads and writes in the reorder macros with ``rclk`` free, shift mode and the scan chains, unknown enables at power-up, the partition's outline and the top's pins, and the pipeline, ports and bus plan, which do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - The plan did not describe the gated memory clocks, the split of each reorder macro's two clock pins at the top (``rclk`` on a buffer of its own and ``wclk`` behind its gate, both fed from the nearest leaf's input net), or the release's power goal. The partition's constraints still named only the slot clock gates as the test enable's loads.
+     - moderate
+     - Plan, sections Clocks, resets and test, Memories and Power, describe the gates, the top's clock pins and the goal with its derivation. The comment in the partition's constraints is left as it is, because any change to that file reruns every stage of the signed-off build. It is corrected with the next change of the constraints.
+     - none runs on documents
+   * - P2
+     - Six of the 12 hand-made mutants of the gates pass the locked testbench. Five of them (a gate held open by its enable or test enable, and the write gate opened by reads too) give the macro clock edges in cycles without its enable, so they change the power alone. A gate's enable stuck at 1 cannot be seen by scan either, because the macros are black boxes.
+     - moderate
+     - A check outside the locked testbench (``make check-gate-edges``, in CI) counts, at every gated memory clock pin, the clock edges in cycles without the macro's enable and the enabled cycles without an edge. The power table fails where a gated pin toggles more than 5% above its enable's duty.
+     - tests/gate_mutants.sh with the edge check beside the testbench caught 12 of the 12 mutants (runs/mutants-gates-2.txt). The mutant with ``ce_in`` held high behind the gate is caught only because the check holds each clock to its macro's own enable pin, and it changes nothing at the pins
+   * - P3
+     - The power table estimated a gated clock pin's power from its enable's duty on top of its measured rate, so the gating was counted twice, and its text said that every memory is charged on every cycle.
+     - minor
+     - The table finds the gate in front of each memory clock pin in the routed netlist and gives a gated pin's measured power, and its text follows the data.
+     - ``make power-table`` on the sign-off of run power-02, and ``make power-table-cases`` with a gated pin toggled in every cycle
+   * - P4
+     - The top has no check of the reorder macros' clock arrivals, as the partition has for its SRAMs. ``wclk`` now comes through an ICG and trails ``rclk`` by an estimated 11 to 26 ps with its wire, and the gate's enable setup is referred to a clock pin one buffer ahead of the leaves.
+     - minor
+     - The routed measurement reports every macro clock pin against its level's registers, and each reorder macro's ``rclk`` to ``wclk`` difference, with the partition flow's bound of 25 ps.
+     - ``make measure-targets`` on the build of run power-02: the 16 SRAM clock pins lie within 3.0 ps of their partition's mean, the reorder macros' ``rclk`` pins 3.7 to 25.3 ps after the top's mean at the slow corner, and the ``wclk`` pins 31.6 to 52.8 ps after it (11.3 to 28.1 ps at the fast corner), 27.2 to 28.2 ps after ``rclk``. Sixteen pin rows miss the bound. Release 1.1's top, rebuilt from its commit and measured the same way, had both clock pins of every reorder macro 32.9 to 56.4 ps late at the slow corner. The write pins' hold (worst +20.3 ps, fast corner) and the gates' enable setup (worst +168.1 ps, slow corner) are met. Feeding each gate one stage further up was tried on a scratch route and overshot (``wclk`` up to 35.1 ps early at the slow corner) while two ``rclk`` pins stayed over the bound, so the top is left as built and the miss is listed in signoff/pending (runs/power-02.rst). On run power-04, the release build, the SRAM pins again lie within 3.0 ps, the ``rclk`` pins 3.1 to 25.1 ps after the top's mean and the ``wclk`` pins 31.0 to 52.6 ps after it at the slow corner (12.4 to 27.7 ps at the fast corner), and the same 16 rows miss (runs/measure-9.txt)
+   * - P5
+     - The saving was an estimate, 47.6 mW against a margin of about 10 mW to the goal, and it exists only because the macros' views charge the clock energy on every edge. A compiled SRAM whose clock energy follows its enable would gain far less.
+     - minor
+     - None to the design. Plan, section Power, states that the gain rests on the macros' views, and the sign-off's power check measures it, since it takes every clock pin's activity from the workload.
+     - the power check and the top's ``power_mw`` goal in run power-02: the subsystem draws 320.6 mW against the goal of 331 mW, 47.6 mW below release 1.1 (runs/power-02.rst); run power-04, the release build, 320.361 mW (runs/power-04.rst)
+
+The buffer ahead of the lower partitions' clock pins (Plan, section Clocks, resets and test) was checked the same way after it was committed, against the flat figures of run power-02 and of a scratch build of the top with it, while its release build ran. The following showed no fault: every path class into and out of the lower partitions in the scratch build's flat run at both corners and in both modes (requests, return lanes, the take path, which depends on the return lanes of all four partitions, weights, reset and scan), the scan shift on the same tree, mirrored placement, with both buffers placed legally in the spine, and the partition's Liberty, whose clock arcs are indexed by the transition at ``clk`` and so still describe a pin driven by the buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P6
+     - The miss that the buffer cures has no failing path behind it. ``ret_data`` of ``u_bank2`` has the same flat hold figure in both modes, and fails only the partition's ``shift`` budget of 0 ps, while ``func`` allows -20 ps. The plan gives -20 ps for the return lanes with no mode, and no reason stands for the stricter ``shift`` value. The buffer takes real margin elsewhere (hold of ``rst_n`` of ``u_bank3`` at the fast corner from 25.3 to 8.4 ps in the scratch build).
+     - moderate
+     - None in release 1.2. A change of the partition's constraints reruns the partition and its views, and the signed-off split is kept. The next change of the partition's constraints must either give the ``shift`` value a reason or make it that of ``func``.
+     - flat timing of power-02 (``func`` and ``shift`` rows of the same pin, runs/measure-8.txt)
+   * - P7
+     - One fixed cell corrects an offset that changes with each build and corner. The lower partitions were 12 to 13 ps early at the slow corner in release 1.1 and 26 to 28 ps in release 1.2, and the buffer adds about 37 ps at the slow corner and 18.5 ps at the fast one whatever the tree did. On release 1.1's tree it would have left ``rst_n`` of ``u_bank3`` short of hold (an estimate by adding offsets). The flow's comment says the buffer brings the partitions level with the top, but they end 9 to 11 ps late at the slow corner.
+     - moderate
+     - The flat check judges every partition pin against its budget on each build, so a tree that the buffer no longer suits fails ``make measure``. Sizing the correction from the measured offset, with a bound in the flow, is left to the next change of the top's clock tree, which also corrects the comment.
+     - flat timing on every build (runs/measure-9.txt for power-04)
+   * - P8
+     - The evidence for the change was the flow's extraction of one scratch route, which differs from the sign-off's extraction by more than the buffer. There ``req_data`` of ``u_bank2`` left 5.3 ps of its 630 ps budget, and nothing in the top's flow holds that budget.
+     - moderate
+     - The change is judged on the release build's flat run on the sign-off's extraction, with ``req_data`` of ``u_bank2`` and ``rst_n`` of ``u_bank3`` as the pins to watch.
+     - flat timing of run power-04, the release build, on the sign-off's extraction: setup +13.9 ps and hold +9.8 ps, and all 48 partition pin groups within budget. ``req_data`` of ``u_bank2`` is the worst request pin at 613.5 ps against 630, ``rst_n`` of ``u_bank3`` the worst input hold at 9.3 ps (fast corner), and ``ret_data`` holds at least 15.8 ps in ``shift`` in every partition (runs/measure-9.txt)
+   * - P9
+     - The plan did not state the change: the cell, its place and the offsets that result. The Budgets text says that the hub's take registers are clocked after the partition's mean, which no longer holds for the lower partitions.
+     - minor
+     - Plan, sections Clocks, resets and test and Budgets, state the buffer, its place and the offsets of run power-04.
+     - none runs on documents
+   * - P10
+     - The placement of the buffer falls back to a place above or below the partition when its clock pin is not on a side edge, which would put it in the column gap or the DRAM channel, where the legalizer would move it far or fail without a message. The plan's pin rule keeps every partition pin on the spine edge, so this cannot happen with the present pins.
+     - minor
+     - The stage should stop with an error there. Left to the next change of the top's clock tree, since a change of the stage now reruns the signed-off top.
+     - channels-free-of-cells target (0 cells, runs/measure-9.txt)

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 493.24 x 494.64 um less a notch of 211.63 x 123.66 um at its lower-right corner, as routed (runs, top-11, and unchanged by the ECO of release 1.1, run eco-02). The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The plan's first figure was 340 x 496 um. The partition came out of synthesis wider than planned and is sized for 48% utilization after routing (210.55 um against 135 um), and the outline follows from it by the derivation in Plan, section Floorplan. It is fixed with the RTL, which is frozen at commit ``b7c8518``.
+The crossbar is delivered as one hard block, ``xbar``, with an L-shaped outline of 493.24 x 494.64 um less a notch of 211.63 x 123.66 um at its lower-right corner, as routed (runs, top-11, unchanged by the ECO of release 1.1, run eco-02, and by release 1.2, run power-04). The notch is left for the DRAM PHY and its bumps, and holds none of the block's cells, wires or straps. The block uses every layer up to M9, so the parent routes nothing across it. The plan's first figure was 340 x 496 um. The partition came out of synthesis wider than planned and is sized for 48% utilization after routing (210.55 um against 135 um), and the outline follows from it by the derivation in Plan, section Floorplan. It is fixed with the RTL, which is frozen at commit ``b7c8518``.
 
 .. table:: Outline, with the origin at the lower-left corner
 
@@ -19,7 +19,14 @@ Release 1.1
 
 Release 1.1 adds the read-only ``STATUS`` register at 0x018 (Interface, section Status register), made as a functional ECO on the routed top of release 1.0. For the parent nothing else changes: the pins, their order and shapes, the outline, the notch, the supplies and the power grid are those of release 1.0, and the sign-off's ``[frozen]`` check holds the ECO's top to them. The partition is the same build, with the same GDS and views. Firmware that reads 0x018 on release 1.0 gets 0 with ``apb_pslverr`` high.
 
-Every view of the top changes with the ECO: the GDS, the abstract (the same pins and obstructions on the same outline), the Liberty views, the netlist, the SPEF and the plain SDCs. The scan chains gain the new flops (chain 0 two, chains 1 and 2 four, chain 3 two and chain 4 ten), and each keeps its inversion. ``make views`` builds the views of release 1.1, and ``make views RELEASE=1.0`` those of release 1.0 as released.
+Every view of the top changes with the ECO: the GDS, the abstract (the same pins and obstructions on the same outline), the Liberty views, the netlist, the SPEF and the plain SDCs. The scan chains gain the new flops (chain 0 two, chains 1 and 2 four, chain 3 two and chain 4 ten), and each keeps its inversion. Releases 1.0 and 1.1 are rebuilt from their own commits (section Rebuilding).
+
+Release 1.2
+-----------
+
+Release 1.2 implements both levels again from one RTL, with the ``STATUS`` register of release 1.1 merged into it and a clock gate in front of each bank SRAM's clock and each reorder macro's write clock (Plan, section Power). For the parent the boundary does not change. The outline, the notch, the pins, their order and shapes, the supplies and the power grid are release 1.1's, and both abstracts equal release 1.1's line for line (runs/views-4.txt). The top's pins are placed from a table of release 1.1's routed top.
+
+Every other view of both levels changes: the GDS, the Liberty views, the netlists, the SPEF and the plain SDCs. The clock reaches the top's registers later, 605.4 ps at the slow corner on average on run power-04 against 557.6 ps in release 1.1, and the Liberty views carry the new arcs. The scan chains keep their lengths to within three flops, and three of them change their inversion (section Scan). The subsystem draws 320.36 mW on the workload against 368.1 mW in release 1.1 (run power-04). The gain is in the memories' clock pins, and it rests on the macros' views, which charge the clock energy on every edge.
 
 Keep-outs
 ---------
@@ -70,31 +77,31 @@ Scan
 ======  ============  =================================  ======  ===========  ==========================================================================
 chain   clock         ports                              flops   inverting    contents
 ======  ============  =================================  ======  ===========  ==========================================================================
-0       ``clk``       ``scan_in[0]`` to ``scan_out[0]``  16,616  no           partition ``u_bank0`` (14,137 flops) and a quarter of the spine
-1       ``clk``       ``scan_in[1]`` to ``scan_out[1]``  16,617  yes          partition ``u_bank1`` and a quarter of the spine
-2       ``clk``       ``scan_in[2]`` to ``scan_out[2]``  16,616  no           partition ``u_bank2`` and a quarter of the spine
-3       ``clk``       ``scan_in[3]`` to ``scan_out[3]``  16,616  no           partition ``u_bank3`` and a quarter of the spine
-4       ``apb_pclk``  ``scan_in[4]`` to ``scan_out[4]``  79      yes          the APB registers and the other ``apb_pclk`` flops
+0       ``clk``       ``scan_in[0]`` to ``scan_out[0]``  16,619  yes          partition ``u_bank0`` (14,137 flops) and a quarter of the spine
+1       ``clk``       ``scan_in[1]`` to ``scan_out[1]``  16,620  no           partition ``u_bank1`` and a quarter of the spine
+2       ``clk``       ``scan_in[2]`` to ``scan_out[2]``  16,619  yes          partition ``u_bank2`` and a quarter of the spine
+3       ``clk``       ``scan_in[3]`` to ``scan_out[3]``  16,619  yes          partition ``u_bank3`` and a quarter of the spine
+4       ``apb_pclk``  ``scan_in[4]`` to ``scan_out[4]``  89      yes          the APB registers and the other ``apb_pclk`` flops
 ======  ============  =================================  ======  ===========  ==========================================================================
 
-Chains are shifted at 100 MHz on both clocks, and the ``shift`` constraints give every scan port 4.0 ns outside the block. The scan flops have only an inverted output, so a chain with an odd number of inversions delivers its data inverted at ``scan_out``. The table gives release 1.0. The lengths and inversions were traced and shifted on the routed netlists of runs bank-06 and top-11 (runs/checks-7.txt, and again in the build of release 1.0, runs/checks-8.txt), and on the ECO's top of release 1.1, whose chains are 16,618, 16,621, 16,620, 16,618 and 89 flops long with the same inversions (runs/checks-9.txt).
+Chains are shifted at 100 MHz on both clocks, and the ``shift`` constraints give every scan port 4.0 ns outside the block. The scan flops have only an inverted output, so a chain with an odd number of inversions delivers its data inverted at ``scan_out``. The table gives release 1.2, traced and shifted on the routed netlists of runs power-02 and power-04, with the same lengths and inversions (runs/checks-10.txt, runs/checks-11.txt). Release 1.0's chains were 16,616, 16,617, 16,616, 16,616 and 79 flops long, with only chains 1 and 4 inverting (runs/checks-8.txt), and release 1.1's ECO top had 16,618, 16,621, 16,620, 16,618 and 89 flops with the same inversions as release 1.0 (runs/checks-9.txt).
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its pins are the M9 straps, 1.6 um wide at a pitch of 10.8 um for each net (45 for ``VDD`` and 46 for ``VSS``), and the parent connects to them. Below them the grid has M8 (horizontal, 1.6 um) and M7 (vertical, 0.544 um) straps at the same pitch, local M5 and M6 straps over the reorder macros, and the M1 and M2 rails. Each partition is fed over its own M6 pins. The specification's static drop limit of 3% per rail is taken inside the block, 1% in the partitions and 2% at the top, measured from the M9 pins, so the parent's own drop to those pins must be budgeted on top of it. The sign-off measured 0.46% (``VDD``) and 0.37% (``VSS``) in the partition on run bank-06, and 1.32% (``VDD``) and 1.56% (``VSS``) at the top on run top-11, with ideal supplies at every M9 pin shape. At full rate the 28 macros are counted at 110 mW (16 bank macros at 5 mW and 12 reorder macros at 2.5 mW). The power of the cells comes from the activity of the testbench's workload run.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its pins are the M9 straps, 1.6 um wide at a pitch of 10.8 um for each net (45 for ``VDD`` and 46 for ``VSS``), and the parent connects to them. Below them the grid has M8 (horizontal, 1.6 um) and M7 (vertical, 0.544 um) straps at the same pitch, local M5 and M6 straps over the reorder macros, and the M1 and M2 rails. Each partition is fed over its own M6 pins. The specification's static drop limit of 3% per rail is taken inside the block, 1% in the partitions and 2% at the top, measured from the M9 pins, so the parent's own drop to those pins must be budgeted on top of it. The sign-off measured 0.40% (``VDD``) and 0.42% (``VSS``) in the partition and 1.06% (``VDD``) and 1.36% (``VSS``) at the top on run power-04 (release 1.1: 0.46% and 0.37% in the partition, 1.32% and 1.56% at the top), with ideal supplies at every M9 pin shape. At full rate the 28 macros are counted at 110 mW (16 bank macros at 5 mW and 12 reorder macros at 2.5 mW). The power of the cells comes from the activity of the testbench's workload run.
 
 Timing from the views
 ---------------------
 
-The top was timed from its own Liberty views, as one instance in a parent netlist with the plain SDC of the corner, in a session that reads nothing else of the block. Its worst setup and hold there are within 0.5 ps of the port paths of the routed top under the same SDC and the flow's parasitics (21.3 ps against 21.8 ps of setup at the slow corner for release 1.1, and 22.0 against 22.4 for release 1.0). The sign-off's figures (release 1.1: run eco-02, runs/eco-signoff-1.txt; release 1.0: run top-11, runs/top-release-1.txt; both in runs/signoff.csv) are lower because they cover every path inside the block and the sign-off's own extraction, with via resistance. The views show boundary paths only, so the parent must not read their slack as the block's sign-off.
+The top was timed from its own Liberty views, as one instance in a parent netlist with the plain SDC of the corner, in a session that reads nothing else of the block. Its worst setup and hold there are within 0.5 ps of the port paths of the routed top under the same SDC and the flow's parasitics (16.2 ps against 15.9 ps of setup at the slow corner for release 1.2, 21.3 against 21.8 for release 1.1, and 22.0 against 22.4 for release 1.0). The sign-off's figures (release 1.2: run power-04, runs/xbar-signoff-2.txt, in runs/signoff.csv; release 1.1: run eco-02, runs/eco-signoff-1.txt; release 1.0: run top-11, runs/top-release-1.txt) are lower because they cover every path inside the block and the sign-off's own extraction, with via resistance. The views show boundary paths only, so the parent must not read their slack as the block's sign-off.
 
-The Liberty views are written in ``func`` with ``scan_en`` held at 0, so they have no arcs through the scan chains. Shift timing of the scan ports in a parent must therefore come from the ``shift`` SDC and the block's own sign-off, which met shift at every corner (runs/top-release-1.txt).
+The Liberty views are written in ``func`` with ``scan_en`` held at 0, so they have no arcs through the scan chains. Shift timing of the scan ports in a parent must therefore come from the ``shift`` SDC and the block's own sign-off, which met shift at every corner (runs/xbar-signoff-2.txt).
 
 Views
 -----
 
-``make views`` builds every view of both levels of release 1.1 from their final routed databases into ``build/xbar_bank/views`` and ``build/xbar_eco/views``, and ``make views RELEASE=1.0`` those of release 1.0 into ``build/xbar/views``. The views of release 1.1 come from run bank-06 (partition) and run eco-02 (top), built from commit ``9bdd383`` (runs/views-2.txt), and the generated figures below are of them. Release 1.0's views came from the clean checkout of commit ``184b682`` (runs/views-1.txt). Each step has a content hash like the layout stages, so a view is written again only when an input changes.
+``make views`` builds every view of both levels of release 1.2 from their final routed databases into ``build/xbar_bank/views`` and ``build/xbar/views``. The views of release 1.2 come from run power-04, built from commit ``38a2633`` (runs/views-4.txt; run power-02's, from ``e457095``, in runs/views-3.txt), and the generated figures below are of them. Release 1.1's views came from commit ``9bdd383`` (runs/views-2.txt, and again in runs/rebuild-1.txt) and release 1.0's from commit ``184b682`` (runs/views-1.txt). Each step has a content hash like the layout stages, so a view is written again only when an input changes.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +127,7 @@ The kit has one set of extraction rules with one corner, so the flow's extractio
 
 The project's SDC counts its port budgets from the mean clock arrival at the registers, through the sign-off command's helper. The plain SDC resolves that reference: at each corner the helper's reference register is found on the routed database with its parasitics, and each input delay becomes the budget plus that register's late (``-max``) or early (``-min``) clock arrival, and each output delay the budget less its early (``-max``) or late (``-min``) arrival. The delays then count from the clock at the block's clock port, as the Liberty views do, and the file reads in any timer without the helper. Because the arrival differs by corner, the plain SDC comes in one file for each mode and corner, to be read with the Liberty view of the same corner. Values are in ps and fF, and each file names its reference register and arrivals in its header.
 
-Each plain SDC is read again in a fresh session on the routed database, without the helper, and its port slacks are compared with those under the project's SDC. With the timer's clock reconvergence credit switched off in both sessions, every port of both levels agrees within 0.01 ps in both modes and at every corner. With the credit on, inputs still agree, but outputs lose the credit that the project's SDC takes for the clock path shared with its reference register, up to 54.2 ps at the top of release 1.1 (59.7 ps at release 1.0) and 25.3 ps in the partition. That credit is a property of the reference register rather than of the parent's flop, so the plain SDC is the more honest one for the parent, and the check holds it to never being more optimistic.
+Each plain SDC is read again in a fresh session on the routed database, without the helper, and its port slacks are compared with those under the project's SDC. With the timer's clock reconvergence credit switched off in both sessions, every port of both levels agrees within 0.01 ps in both modes and at every corner. With the credit on, inputs still agree, but outputs lose the credit that the project's SDC takes for the clock path shared with its reference register, up to 66.7 ps at the top of release 1.2 (54.2 ps at release 1.1 and 59.7 ps at release 1.0) and 49.6 ps in the partition (25.3 ps before). That credit is a property of the reference register rather than of the parent's flop, so the plain SDC is the more honest one for the parent, and the check holds it to never being more optimistic.
 
 The bank and reorder macros have typical timing views only. Every figure that rests on them is an estimate, including the timing arcs of both levels' Liberty views that pass through a macro (the partition's macro paths and therefore its views at every corner), the timing of paths into and out of the macros, the macros' power, and the top's slack figures above.
 
@@ -133,9 +140,11 @@ Rebuilding
    * - command
      - what it rebuilds
    * - ``make views``
-     - every view of both levels of release 1.1, with the top as changed by the ECO, the abstracts' check against the outlines and the plain SDCs' slack check
-   * - ``make views RELEASE=1.0``
-     - the same for release 1.0 as released
+     - every view of both levels of release 1.2, the abstracts' check against the outlines and the plain SDCs' slack check
+   * - ``git checkout 9bdd383``, then ``make signoff`` and ``make views``
+     - release 1.1, with the top as changed by its ECO, in a checkout of its own commit
+   * - ``git checkout 184b682``, then ``make signoff SIGNOFF_RELEASE=1`` and ``make views``
+     - release 1.0 as released, in a checkout of its own commit
    * - ``make bank-views``
      - the partition's abstract and Liberty views
    * - ``make xbar-views``
@@ -150,8 +159,6 @@ Rebuilding
      - the abstract check on three spoilt abstracts, each of which must fail
    * - ``make integration-figures``
      - the figures below (``doc/integration_figures.rst``), from the views and the top's sign-off report
-   * - ``make eco-integration-figures``
-     - the same figures for release 1.1, from the ECO's views and its whole sign-off report
 
 ``make integration-figures`` reads the sign-off report of the top from ``INTEGRATION_SIGNOFF`` (by default the top's whole sign-off run) and names the runs given in ``INTEGRATION_RUNS``. It writes the tables below again from the build, so they follow a new build without hand edits.
 

@@ -295,11 +295,11 @@ ports                             direction  outside (ns)      inside (ns)      
 
 The request split follows the longest hop. The hub's lane register of each port stands by its station, and the lanes of the band's ports reach the upper partitions over about 300 um. On the flat paths of runs bank-05 and top-10 the hub's request registers were clocked up to 73 ps after the partition's mean, and the worst ``req_data`` pin was reached 608 ps after it, against the 550 ps first planned. The partition's own side needs about 0.27 ns, mostly a port buffer that drives up to 100 um to the input register and the hold buffers behind it, because the input register is clocked at or after the mean while the hub's register can launch 25 ps after it at the fast corner. A split of 0.64 ns outside left the partition 7.6 ps short on ``req_data`` after routing, and still 7.2 ps short with a setup target of 20 ps at the tree and the global route (runs, bank-06), so the split is 0.63 ns.
 
-The return split follows the take select. ``ret_valid`` decides in the hub which partition's beat each port takes, and after the hop that select fans out to the 140 bits of the take register, which on the flat paths of bank-05 and top-10 took ``ret_valid`` to 681 ps outside against the 610 ps planned. The partition's side is the return register's clock-to-output, one inverter and the port buffer, about 0.19 ns. The hub's take registers are clocked after the partition's mean, so the hold outside is short, and a return lane must hold its value 20 ps after the edge.
+The return split follows the take select. ``ret_valid`` decides in the hub which partition's beat each port takes, and after the hop that select fans out to the 140 bits of the take register, which on the flat paths of bank-05 and top-10 took ``ret_valid`` to 681 ps outside against the 610 ps planned. The partition's side is the return register's clock-to-output, one inverter and the port buffer, about 0.19 ns. The hub's take registers are clocked after the partition's mean, so the hold outside is short, and a return lane must hold its value 20 ps after the edge. From release 1.2 this holds for the upper partitions only: the lower ones are clocked after the top's registers through the buffer ahead of their clock pins (section Clocks, resets and test), by 4.6 and 7.0 ps at the slow corner on run power-04, so the hub's take registers capture before their mean there and the hold outside grows.
 
 Every lane runs from a flop in the hub to a flop in the partition, or back, except the take path. The take path leaves the return lane register, passes the hub's round robin and comes back as ``ret_take`` to gate the same register's load, all in one cycle. Its split is 0.21 ns in the partition to its pins, 0.39 ns in the hub from ``ret_valid`` at the pins to ``ret_take`` at the pins, and 0.31 ns in the partition to the register, which with the uncertainty makes up the period. ``scan_en`` is held by case analysis and has no budget.
 
-Flat timing of both levels with extracted parasitics is the final check of every split (``make flat-timing``). It takes the top's port budgets from the top's own registers, as the top's sign-off does, and each partition pin's arrival or required time from the partition's own mean. On runs bank-06 and top-11, on the sign-off command's extraction, flat timing meets setup by 14.4 ps and hold by 8.9 ps, and every partition pin lies within its budget. The worst pins are ``req_data`` at 624.6 ps (0.63 ns), ``ret_data`` at 654.8 ps (0.70 ns) and, on hold, ``ret_data`` at 4.7 ps (at least -20 ps in ``func``, 0 in ``shift``). The request split has about 5 ps to spare on each side. The longest request hop, from a lane register that stands by its station to an upper partition, is the cause, and runs/bank-06-budgets.rst records a region for the lane registers that overflowed the global route.
+Flat timing of both levels with extracted parasitics is the final check of every split (``make flat-timing``). It takes the top's port budgets from the top's own registers, as the top's sign-off does, and each partition pin's arrival or required time from the partition's own mean. On runs bank-06 and top-11, on the sign-off command's extraction, flat timing meets setup by 14.4 ps and hold by 8.9 ps, and every partition pin lies within its budget. The worst pins are ``req_data`` at 624.6 ps (0.63 ns), ``ret_data`` at 654.8 ps (0.70 ns) and, on hold, ``ret_data`` at 4.7 ps (at least -20 ps in ``func``, 0 in ``shift``). The request split has about 5 ps to spare on each side. The longest request hop, from a lane register that stands by its station to an upper partition, is the cause, and runs/bank-06-budgets.rst records a region for the lane registers that overflowed the global route. On run power-02 of release 1.2, flat timing meets setup by 15.3 ps and hold by 9.7 ps, and every pin is within its budget but ``ret_data`` of ``u_bank2``, which leaves the hub -6.3 ps of hold in ``shift`` at the slow corner against the budget of at least 0. The top's tree clocks the lower partitions 26 to 28 ps before the top's registers there, against 12 to 13 ps in release 1.1 (runs/power-02.rst). With a buffer ahead of the lower partitions' clock pins, run power-04, the build of release 1.2, meets setup by 13.9 ps and hold by 9.8 ps flat, and every partition pin lies within its budget. Its worst pins are ``req_data`` of ``u_bank2`` at 613.5 ps against 630, ``ret_data`` at 654.5 ps against 700 and, on hold, ``rst_n`` of ``u_bank3`` at 9.3 ps and ``ret_data`` at 15.8 ps in ``shift`` (runs/measure-9.txt).
 
 IR drop
 ~~~~~~~
@@ -323,7 +323,7 @@ mode       ``clk``   ``apb_pclk``  ``scan_en``
 ``shift``  10 ns     10 ns         1
 =========  ========  ============  ===========
 
-``clk`` clocks everything but the APB registers, which run on ``apb_pclk``, asynchronous to it in both modes. Uncertainty is 28 ps for setup and 8 ps for hold. Each partition builds its own tree, and the top tree balances the four partitions' ``clk`` pins, with their insertion delay from the partition's timing views, against the spine's registers.
+``clk`` clocks everything but the APB registers, which run on ``apb_pclk``, asynchronous to it in both modes. Uncertainty is 28 ps for setup and 8 ps for hold. Each partition builds its own tree, and the top tree balances the four partitions' ``clk`` pins, with their insertion delay from the partition's timing views, against the spine's registers. The lower partitions stand nearest the clock pin, and the tree clocked them 26 to 28 ps before the top's registers at the slow corner (run power-02), so from release 1.2 each has a buffer (BUFx2) ahead of its clock pin, placed in the spine beside the pin. On run power-04 the lower partitions' registers are then clocked 4.6 and 7.0 ps after the top's registers at the slow corner and 4.1 and 5.8 ps after them at the fast one, and the upper partitions' 7.3 and 9.2 ps before them at the slow corner and 4.3 and 6.1 ps after them at the fast one (runs/measure-9.txt). The buffer is one fixed cell, so the flat check on each build judges whether it still suits the tree (Design review, section Release 1.2, P7). The reorder macros' clock pins leave the top's clock net while its tree is built. Each macro's ``rclk`` is then fed by a buffer of its own, and from release 1.2 its ``wclk`` by its write clock gate, both beside the macro and fed from the input net of the leaf buffer nearest to it. The gate is slower than the buffer, so ``wclk`` arrives about 27 ps after ``rclk`` at the slow corner and 11 ps after it at the fast one. In the partition the tree builder hangs each SRAM's clock gate on the register tree, and the flow holds every SRAM clock pin within 25 ps of the registers' mean arrival. The routed measurement applies the same bound to every memory clock pin at both levels, and the top's reorder macros miss it (section Power).
 
 The only crossings are the two reset synchronizers' inputs and the weight load, and from release 1.1 the port idle flags and the running level for ``STATUS`` (section Release 1.1). The load's request and acknowledge each pass an ``xbar_sync``, and its 24 weight bits are held steady by the handshake while the core samples them. These paths are bounded by the specification's crossing limit of 0.938 ns. No multicycle or false path is planned inside a clock.
 
@@ -338,7 +338,7 @@ chain   clock         contents
 4       ``apb_pclk``  the APB registers and the other ``apb_pclk`` flops
 ======  ============  =================================================================================================================================
 
-Clock gates are ICG cells behind ``xbar_clock_gate``, with their test enable on ``scan_en`` so that every gated flop shifts. They gate the slot data registers and other wide registers with an enable. Synchronizers are behind ``xbar_sync``.
+Clock gates are ICG cells behind ``xbar_clock_gate``, with their test enable on ``scan_en`` so that every gated flop shifts. They gate the slot data registers and other wide registers with an enable, and from release 1.2 each bank macro's clock and each reorder macro's write clock (section Power). Synchronizers are behind ``xbar_sync``.
 
 Memories
 --------
@@ -350,7 +350,7 @@ bank, single port, read data in the cycle after the access   ``fakeram_256x128``
 reorder buffer, 1R1W, read data in the cycle after the read  ``fakeregfile_128x64``  8.36 x 33.6   12     ``xbar_rob_ram``
 ===========================================================  ======================  ============  =====  =================
 
-Both macros have typical timing views only, so their paths carry a 10% derate, and every figure that rests on those views is an estimate. The kit ships no usable simulation model for either, so the project's own models (models/fakeram_256x128.sv and models/fakeregfile_128x64.sv) stand behind the wrappers. The bank wrapper has no output register of its own, because the slot is the SRAM's second register. The bank macros' inputs need hold buffers at every corner, which the bank-logic channel leaves room for.
+Both macros have typical timing views only, so their paths carry a 10% derate, and every figure that rests on those views is an estimate. The kit ships no usable simulation model for either, so the project's own models (models/fakeram_256x128.sv and models/fakeregfile_128x64.sv) stand behind the wrappers. The bank wrapper has no output register of its own, because the slot is the SRAM's second register. Each wrapper gates the macro's clock with its enable, the bank wrapper's ``clk`` with ``ce_in`` and the reorder wrapper's ``wclk`` with ``wen_in``. The models do nothing on an edge without the enable, so the gate changes no behaviour. The bank macros' inputs need hold buffers at every corner, which the bank-logic channel leaves room for.
 
 Units
 -----
@@ -396,27 +396,57 @@ The APB registers (``u_apb``) run on ``apb_pclk`` with one wait state, as set ou
 Release 1.1: port idle status
 -----------------------------
 
-Release 1.1 adds the read-only ``STATUS`` register of Interface, section Status register, as a functional ECO on the routed top of release 1.0. The partition does not change. Release 1.0's RTL, constraints and flow scripts stay as they are, so that make rebuilds its routed top as the ECO's start database, and the RTL, testbench and reference model changes are the patch ``eco/status.patch``, which make applies to a copy in ``build/eco/src``.
+Release 1.1 added the read-only ``STATUS`` register of Interface, section Status register, as a functional ECO on the routed top of release 1.0, with the partition unchanged. Its patch, ECO stage and sign-off configuration stand at commit ``9bdd383``, which rebuilds that release. From release 1.2 the change is part of the RTL, the testbench and the reset check, and both levels are implemented whole.
 
-Each station's issue unit (``xbar_station_issue``) gains two flops on ``clk``. ``burst_open`` is set while a write transfer with ``len`` other than 0 is in the head register and cleared when one with ``len = 0`` is there. ``idle`` is loaded with the absence of a transfer in the head and spare registers, of a counted transfer and of an open burst, and the core reset sets it to 1. Both are built from registers only, so no input pin reaches them. The APB block gains one two-flop ``xbar_sync`` for each ``idle`` flag and a second one for the core-running level, all without reset, the decode of 0x018 and two read-data flops, for ``IDLE`` bits 5:4 and for ``RUNNING``.
+Each station's issue unit (``xbar_station_issue``) has two flops on ``clk`` for it. ``burst_open`` is set while a write transfer with ``len`` other than 0 is in the head register and cleared when one with ``len = 0`` is there. ``idle`` is loaded with the absence of a transfer in the head and spare registers, of a counted transfer and of an open burst, and the core reset sets it to 1. Both are built from registers only, so no input pin reaches them. The APB block has one two-flop ``xbar_sync`` for each ``idle`` flag and a second one for the core-running level, all without reset, the decode of 0x018 and two read-data flops, for ``IDLE`` bits 5:4 and for ``RUNNING``.
 
-The crossings from the ``idle`` flags to the synchronizers are bounded by the specification's crossing limit of 0.938 ns, like the weight load's. The synchronizers therefore stand in the spine beside the weight load's, at x = 234 to 237 um and y = 249 to 251 um, where ``apb_pclk`` already has leaf buffers, and never at the APB pin registers on the left edge, about 230 um further. Each ``idle`` flag stands by its station, and the read-data flops of ``IDLE`` bits 5:4 and of ``RUNNING`` stand by the APB pins like the other read-data flops. The table gives each crossing wire on the ECO's routed top, from ``make eco-crossings`` (tests/status_crossings.tcl) on the build of run eco-02, timed on the flow's extraction: the distance between the two flops along x and y, the routed length through its repeaters, and the slack against the limit at both corners. The NAND0 bit, with 568.4 ps to spare, is the worst.
+The crossings from the ``idle`` flags to the synchronizers are bounded by the specification's crossing limit of 0.938 ns, like the weight load's. On release 1.2's top the placer puts each synchronizer's first stage beside its flag, so every crossing wire is short. The table gives each crossing wire, from ``make status-crossings`` (tests/status_crossings.tcl) on the build of run power-04, timed on the flow's extraction: the distance between the two flops along x and y, the routed length through its repeaters, and the slack against the limit at both corners.
 
 =========  ==============  ==============  =========  ====================  ====================
 bit        distance (um)   wire (um)       repeaters  slack, slow (ps)      slack, fast (ps)
 =========  ==============  ==============  =========  ====================  ====================
-host       123.6           131.9           2          580.3                 768.5
-CPU        166.6           169.6           2          570.8                 763.5
-NAND0      151.8           160.6           2          568.4                 752.2
-NAND1      151.9           158.2           2          583.8                 774.1
-LDPC       120.0           132.5           1          623.3                 797.8
-DRAM       127.0           131.0           1          639.5                 804.3
-running    2.8             6.5             2          762.7                 859.8
+host       2.4             17.4            1          775.2                 863.4
+CPU        1.1             5.6             1          800.1                 876.6
+NAND0      1.5             4.5             1          798.3                 875.4
+NAND1      1.2             2.3             1          805.9                 879.1
+LDPC       1.2             7.2             1          799.1                 874.9
+DRAM       1.3             3.6             1          802.2                 877.4
+running    1.1             3.6             1          799.1                 876.0
 =========  ==============  ==============  =========  ====================  ====================
 
-The ECO stage (``flow/top/status_eco.tcl``) locks every start instance and sets every start cell and net untouchable before it adds anything. The new cells are the patched netlist's registers that release 1.0 lacks and the fan-in cones of those registers, of the changed read-data and ``pslverr`` registers and of the three output bits that change, copied up to the first existing register (``eco/cone.py``). The cells of the old read cone that lose their last load are removed and listed. Every start net that feeds new logic gains one buffer beside its driver, so that the repairs can work on the new loads alone. New flops take the clock and scan enable nets of the nearest start flop on the same ungated clock, and each module's new scan flops join a chain of their clock as one segment after a start flop in its middle, so that no chain gains an end or ends on a synchronizer. Design and hold repair and legalization then touch only new cells, and the router takes the changed nets in two rounds, the second on extracted wires. Fill, extraction and the GDS are release 1.0's own stages, run in ``build/xbar_eco``.
+The host bit, with 775.2 ps to spare at the slow corner, is the worst (777.3 ps on run power-02, whose top had no buffer ahead of the lower partitions' clock pins).
 
 The testbench has no room for a run of its own, since it already has the twelve that the sign-off allows, so the ``STATUS`` checks go into existing runs. Every run reads ``STATUS`` after its first reset and at its end, with every port idle. ``+test=weights`` reads ``STATUS`` at 0x018 and sees writes to it refused, with the weights unchanged. ``+test=backpressure`` holds each port once with a read waiting on ``P_rsp_ready`` and once with a write burst stopped after its first beat, and reads the two ports busy and the others idle, then idle again from the first read whose setup phase starts 4 ``clk`` cycles after the last beat or completion is taken, and never before. ``+test=core_reset`` reads ``RUNNING`` 0 during the reset and 1 once ``P_req_ready`` has risen, and ``+test=apb_reset`` reads ``STATUS`` in the first transfer after an APB reset alone, in traffic and when quiet. The reference model predicts every bit from the pins within the specification's window. The four-state reset check reads ``STATUS`` in traffic and when quiet, with every bit known.
+
+Power
+-----
+
+The sign-off's ``power_mw`` of the top is the subsystem's power on the workload of ``+test=workload`` at the typical corner and the signed-off period. It counts the spine's cells and the 12 reorder macros from the top's own run and each of the four partition copies with the partition run's figure. Every macro also carries its stated full-rate power (section IR drop), 110 mW in all, which does not depend on the workload. Release 1.1 drew 368.1 mW. Release 1.2 must draw at most 331 mW, 10% less, and the top's sign-off configuration carries that goal.
+
+Both memory views charge 1.345 pJ on every rising and every falling edge of a clock pin, with no condition on the enable. A free-running clock pin therefore draws 1.345 pJ x 2 x 1.066 GHz = 2.868 mW, and release 1.1's 16 bank clock pins and 12 pairs of reorder clock pins drew 114.7 mW of its 368.1 (runs/power-01.rst). The models do nothing on an edge without the enable, so an edge without it is pure loss. On the workload a bank macro is enabled in 36 to 38% of the cycles, a reorder macro writes in 49% and reads in 96%.
+
+Each bank wrapper therefore gates the SRAM's clock with ``ce_in``, and each reorder wrapper gates ``wclk`` with ``wen_in`` (section Memories). ``rclk`` stays free, because a gate would save only 4% of its edges, about 1.4 mW over 12 macros before the gates' own power. The gated clock is the enable's cycle of ``clk``, so the macro sees exactly the edges on which release 1.1's macro acted.
+
+=====================  =====  ============  ==========================================  ===============
+clock pins             count  enable duty   saving, estimate                            saving, run
+=====================  =====  ============  ==========================================  ===============
+bank ``clk``           16     0.37          16 x 2.868 mW x (1 - 0.37) = 28.9 mW        30.1 mW
+reorder ``wclk``       12     0.49          12 x 2.868 mW x (1 - 0.49) = 17.5 mW        17.5 mW
+reorder ``rclk``       12     0.96          not gated                                   
+=====================  =====  ============  ==========================================  ===============
+
+The estimate is the charge of the edges that the gate removes. The run's figure is the change of the sign-off's power of each level from release 1.1 to run power-02, and includes the gates' own power and the change of each clock tree. A partition draws 49.4 mW (56.9 in release 1.1), four copies 197.5 mW, and the spine with its reorder macros 123.1 mW (140.6), so the subsystem draws 320.6 mW, 38.4% of it in the spine. The memories' clock pins alone fell from 114.7 to 68.3 mW. The gated bank clock pins toggle at exactly the free-running rate times the enable's duty, so the sign-off's power run, which takes every clock pin's activity from the workload, credits the gates in full.
+
+A partition's SRAM gate drives only the SRAM's clock pin and stands beside it, outside the macro's halo, so the gate adds one cell delay to the SRAM's insertion delay and no wire. The partition's tree builder balances the gate's input against the flops. The top's reorder write gate takes its clock from the input net of the leaf buffer nearest to the macro, as the read clock's own buffer does. The gate is slower than a buffer, so on run power-02 ``wclk`` arrives 31.6 to 52.8 ps after the top's registers' mean at the slow corner, about as late as both pins of release 1.1's reorder macros (32.9 to 56.4 ps), and misses the 25 ps that the partition's SRAM pins keep. Hold at the write pins and the gates' enable setup are met with at least 20 ps and 168 ps (runs/power-02.rst).
+
+Other items of the table of release 1.1 were examined and not changed, because each would save a few milliwatts at most or would change a fixed part of the design:
+
+- Hold buffers drew 4.5 mW in the subsystem (1.2%), and 5.9 mW in release 1.2, where both clock trees are longer. Re-splitting the request's hold budget of the partition would remove part of its 2.5 mW and change the partition's constraints and timing views.
+- The top's repair and slew buffers draw 11.3 mW, 9.2 mW of it switching power of the spine wires that they drive. That charge belongs to the wires of the bus plan and stays with any spacing of the repeaters.
+- Flops draw 45.2 mW. The slot data registers, most of the partition's flops, are already gated by their enables.
+- Leakage is 4.1 mW at the typical corner, so a change of threshold voltage gains nothing here.
+
+The saving rests on the macros' Liberty views, which charge the clock energy on every edge whatever the enable. A compiled SRAM whose clock energy follows its enable would gain far less from these gates. The figures come from run power-02 and the table of ``make power-table`` on its sign-off (runs/power-02.rst). Run power-04, the release build, with the same partition and the buffer ahead of the lower partitions' clock pins at the top, draws 320.361 mW: the partition 49.363 mW and the spine with its reorder macros 122.908 mW (runs/power-04.rst).
 
 Verification
 ------------
