@@ -47,27 +47,29 @@ top edge of the notch, at its west end  ``dram_*``                              
 left, in the band below the partitions  ``apb_*``, ``apb_pclk``, ``apb_presetn``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``  96    M4, M6
 ======================================  ====================================================================================================  ====  ======
 
-The budgets below are the specification's, as constraints/xbar.sdc sets them. Each is the part of the clock period that lies outside the block, from the parent's flop to the pin for an input and from the pin to the parent's flop for an output. The block's constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
+The budgets below are those that the top's constraints set. The requester and APB budgets are the specification's, and ``scan_in`` and ``scan_out`` take the DRAM port's in ``func``. The APB row holds the bus signals, not ``apb_pclk`` or ``apb_presetn``. Each budget is the part of the clock period that lies outside the block, from the parent's flop to the pin for an input and from the pin to the parent's flop for an output. The block's constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
 
-======================================  ============  =========================
-ports                                   mode          budget in and out (ns)
-======================================  ============  =========================
-``host_*``, ``cpu_*``                   ``func``      0.515
-``nand0_*``, ``nand1_*``, ``ldpc_*``    ``func``      0.420
-``dram_*``                              ``func``      0.330
-``apb_*``                               ``func``      4.5, on ``apb_pclk``
-``rst_n``, ``apb_presetn``, ``scan_*``  ``func``      0.330
-every port                              ``shift``     4.0
-======================================  ============  =========================
+====================================  ===================  ==================================================================================================
+ports                                 mode                 budget in and out (ns)
+====================================  ===================  ==================================================================================================
+``host_*``, ``cpu_*``                 ``func``             0.515
+``nand0_*``, ``nand1_*``, ``ldpc_*``  ``func``             0.420
+``dram_*``                            ``func``             0.330
+``apb_*``                             ``func``             4.5, on ``apb_pclk``
+``scan_in``, ``scan_out``             ``func``             0.330, bits 3:0 on ``clk`` and bit 4 on ``apb_pclk``
+every port above                      ``shift``            4.0
+``rst_n``, ``apb_presetn``            ``func``, ``shift``  no input delay; inside, the pin to its synchronizer's first flop is held to 0.938, with no hold check
+``scan_en``                           ``func``, ``shift``  none: held at 0 in ``func`` and 1 in ``shift`` by case analysis
+====================================  ===================  ==================================================================================================
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 1.066 GHz (0.938 ns) in functional operation. It is the DFI 1:2 clock of the LPDDR4X-4266 buffer, and every requester port is synchronous to it, so each requester must take ``clk`` itself, or its phase, at the boundary. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. In scan shift both clocks run at 100 MHz and stay asynchronous to each other. The block's Liberty views include the insertion delay of each clock to the port flops, against which the parent balances its tree. The measured insertion delay and skew at the port registers are in the generated tables below. At the slow corner ``clk`` reaches its 4,382 port registers 632 ps after the pin on average, with 35 ps of skew among them.
 
-``rst_n`` and ``apb_presetn`` are active low and asynchronous at the pins, and each is synchronized inside by two flops. Each clock must run while its reset is low, and a reset must span at least one rising edge of its clock. The two resets are independent, and no order between them is required. At power-up both can be asserted together and released in either order, and the core loads the APB registers' weights after whichever reset ends last (Interface, section Resets).
+``rst_n`` and ``apb_presetn`` are active low and asynchronous at the pins, and each is synchronized inside by two flops. Each clock must run while its reset is low, and a reset must span at least one rising edge of its clock. Either clock may stop while its reset is high: the logic on it waits and loses nothing, and the weight load's bound counts from the restart. The two resets are independent, and no order between them is required. At power-up both can be asserted together and released in either order, and the core loads the APB registers' weights after whichever reset ends last (Interface, section Resets).
 
-``rst_n`` alone resets everything on ``clk``. Within 8 cycles ``P_req_ready`` and ``P_rsp_valid`` fall at every requester port and stay low until the core leaves reset, requests and responses in flight are dropped, and ``P_req_ready`` rises at all six ports on one edge 18 to 32 cycles after ``rst_n`` is sampled high. The APB registers keep their values. ``apb_presetn`` alone returns every weight register to 1 and holds ``apb_pready`` low until 3 ``apb_pclk`` cycles after it is sampled high, while traffic at the requester ports goes on and the core loads the default weights within 120 ``clk`` cycles.
+``rst_n`` alone resets everything on ``clk``. From the eighth rising edge of ``clk`` after the first one that samples ``rst_n`` low, ``P_req_ready`` and ``P_rsp_valid`` are low at every requester port until the core leaves reset, requests and responses in flight are dropped, and write beats not yet written are lost however early they were accepted. ``P_req_ready`` rises at all six ports on one edge, the 18th to 32nd rising edge after the first one that samples ``rst_n`` high. The APB registers keep their values. ``apb_presetn`` alone returns every weight register to 1, while traffic at the requester ports goes on and the core loads the default weights within 120 ``clk`` cycles of the first rising edge of ``apb_pclk`` that samples ``apb_presetn`` high. The parent's APB master must keep ``apb_psel`` low while ``apb_presetn`` is low and at the first three rising edges of ``apb_pclk`` that sample it high: the block's APB logic is still in reset then, and a transfer begun in that time is never answered, so the bus hangs until the next APB reset (Interface, section APB reset alone).
 
 Scan
 ----
@@ -84,12 +86,12 @@ chain   clock         ports                              flops   inverting    co
 4       ``apb_pclk``  ``scan_in[4]`` to ``scan_out[4]``  89      yes          the APB registers and the other ``apb_pclk`` flops
 ======  ============  =================================  ======  ===========  ==========================================================================
 
-Chains are shifted at 100 MHz on both clocks, and the ``shift`` constraints give every scan port 4.0 ns outside the block. The scan flops have only an inverted output, so a chain with an odd number of inversions delivers its data inverted at ``scan_out``. The table gives release 1.2, traced and shifted on the routed netlists of runs power-02 and power-04, with the same lengths and inversions (runs/checks-10.txt, runs/checks-11.txt). Release 1.0's chains were 16,616, 16,617, 16,616, 16,616 and 79 flops long, with only chains 1 and 4 inverting (runs/checks-8.txt), and release 1.1's ECO top had 16,618, 16,621, 16,620, 16,618 and 89 flops with the same inversions as release 1.0 (runs/checks-9.txt).
+Chains are shifted at 100 MHz on both clocks, and the ``shift`` constraints give ``scan_in`` and ``scan_out`` 4.0 ns outside the block. The scan flops have only an inverted output, so a chain with an odd number of inversions delivers its data inverted at ``scan_out``. The table gives release 1.2, traced and shifted on the routed netlists of runs power-02 and power-04, with the same lengths and inversions (runs/checks-10.txt, runs/checks-11.txt). Release 1.0's chains were 16,616, 16,617, 16,616, 16,616 and 79 flops long, with only chains 1 and 4 inverting (runs/checks-8.txt), and release 1.1's ECO top had 16,618, 16,621, 16,620, 16,618 and 89 flops with the same inversions as release 1.0 (runs/checks-9.txt).
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its pins are the M9 straps, 1.6 um wide at a pitch of 10.8 um for each net (45 for ``VDD`` and 46 for ``VSS``), and the parent connects to them. Below them the grid has M8 (horizontal, 1.6 um) and M7 (vertical, 0.544 um) straps at the same pitch, local M5 and M6 straps over the reorder macros, and the M1 and M2 rails. Each partition is fed over its own M6 pins. The specification's static drop limit of 3% per rail is taken inside the block, 1% in the partitions and 2% at the top, measured from the M9 pins, so the parent's own drop to those pins must be budgeted on top of it. The sign-off measured 0.40% (``VDD``) and 0.42% (``VSS``) in the partition and 1.06% (``VDD``) and 1.36% (``VSS``) at the top on run power-04 (release 1.1: 0.46% and 0.37% in the partition, 1.32% and 1.56% at the top), with ideal supplies at every M9 pin shape. At full rate the 28 macros are counted at 110 mW (16 bank macros at 5 mW and 12 reorder macros at 2.5 mW). The power of the cells comes from the activity of the testbench's workload run.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its pins are the M9 straps, 1.6 um wide at a pitch of 10.8 um for each net (45 for ``VDD`` and 46 for ``VSS``), and the parent connects to them. Below them the grid has M8 (horizontal, 1.6 um) and M7 (vertical, 0.544 um) straps at the same pitch, an M5 and M6 mesh at a pitch of 5.4 um outside the partitions, M5 straps at a pitch of 1.08 um over each reorder macro, and the M1 and M2 rails. Each partition is fed over its own M6 pins. The specification's static drop limit of 3% per rail is taken inside the block, 1% in the partitions and 2% at the top, measured from the M9 pins, so the parent's own drop to those pins must be budgeted on top of it. The sign-off measured 0.40% (``VDD``) and 0.42% (``VSS``) in the partition and 1.06% (``VDD``) and 1.36% (``VSS``) at the top on run power-04 (release 1.1: 0.46% and 0.37% in the partition, 1.32% and 1.56% at the top), with ideal supplies at every M9 pin shape. At full rate the 28 macros are counted at 110 mW (16 bank macros at 5 mW and 12 reorder macros at 2.5 mW). The power of the cells comes from the activity of the testbench's workload run.
 
 Timing from the views
 ---------------------

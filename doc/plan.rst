@@ -309,7 +309,7 @@ The static drop limit of 3% per rail is shared, 1% in a partition and 2% at the 
 Layers and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Partition signals and supplies use M1 to M6. Top signals use M1 to M7, with M7 also over the partitions, and the power straps use M8 and M9. Long spine buses run vertically on M5 and M7 and horizontally on M4 and M6.
+Partition signals and supplies use M1 to M6. Top signals use M1 to M7, with M7 also over the partitions. The top's power straps use M7, M8 and M9 across the block, with an M5 and M6 mesh outside the partitions and M5 straps over each reorder macro (section IR drop). Long spine buses run vertically on M5 and M7 and horizontally on M4 and M6.
 
 Cells are RVT first. LVT, then SLVT, replace them only on paths that miss timing, with SLVT at most 28% of the cells at each level. The paths expected to need them are the bank's grant and deficit update, the take path and the station's issue logic.
 
@@ -459,7 +459,7 @@ run                     stimulus and check
 ``+test=workload``      six ports at uniform addresses with 8-beat reads, writes and a mix, one-beat bursts and bursts of 1 to 8 beats, printing ``FIGURE port_gbps_min`` against the throughput target and giving the activity for power
 ``+test=latency``       uncontended reads on each port, printing ``FIGURE read_latency_max`` against the bound, on the RTL and the routed netlist
 ``+test=ordering``      the same-address cases of Interface, within one port and between ports
-``+test=weights``       contention at one bank with unequal weights against the reachable ratios, and a refused write of 0
+``+test=weights``       contention at one bank with unequal weights, none leading the others by more than 4, against their ratios, and a refused write of 0
 ``+test=backpressure``  ``P_rsp_ready`` random at 50%, then low for 1,000 cycles, with the other ports at full rate
 ``+test=full``          a port's tag queue and reorder buffer filled until ``P_req_ready`` falls, then drained
 ``+test=wrap``          bursts that wrap from beat 4095 to 0
